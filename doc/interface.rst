@@ -102,7 +102,7 @@ Framing follows this count alone. The beat after a segment's last beat is
 taken as the next descriptor. ``act_tuser`` is expected high on the
 descriptor beat and low on the others, and ``act_tlast`` is expected high
 on the last activation beat alone. Each beat on which either bit differs
-from that adds one to the activation framing error count (section 5.3) and
+from that adds one to the activation framing error count (section 5.2) and
 is otherwise used as framing says.
 
 3 Weight tiles

@@ -1,0 +1,205 @@
+.. ======================================================================
+.. design_review.rst
+.. Padauk-LoRA design review findings
+.. ======================================================================
+
+=============================
+Padauk-LoRA design review
+=============================
+
+1 Review
+========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the block's requirements and the plan. They worked
+concrete cases through it, recomputed its budgets and reported each fault
+with its failing case (DR-1 to DR-13). Five further cases (DR-14 to DR-18)
+came from a later reading of the plan against the requirements. DR-17
+(counters in a compute reset) and DR-18 (latency) changed the
+specification. A case is serious where it gives a wrong result, a stall or
+a missed target, and lesser otherwise. Every row stays open until the test
+or run that covers it has passed.
+
+2 Findings
+==========
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 14 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - DR-1
+     - At a change of token within a down slice each column holds only its
+       four rank accumulators, so 16 partials must leave and 16 enter
+       through the single-port partial store. The next pass starts about 11
+       cycles late, about 60 cycles in a two-token segment.
+     - serious
+     - A 16-entry FP32 swap bank, loaded during one pass and written back
+       during the next (specification, section 6.2).
+     - +test=dr1, +test=workload
+     - open
+   * - DR-2
+     - With two columns each column takes two lanes on alternate cycles, so
+       back-to-back base beats collide and the result is a cycle late.
+     - serious
+     - Latency fixed for each build, one cycle longer with two columns, and
+       ``base_ready`` high on every other cycle at most.
+     - +test=dr2 at ``COLUMNS = 2``
+     - open
+   * - DR-3
+     - A descriptor with a field out of range was to be discarded, but the
+       engine still sends that segment's base beats. They meet the wrong
+       weights, or are never taken and the engine stalls.
+     - serious
+     - Every descriptor encoding is legal, framing follows the beat count,
+       and a wrong ``act_tlast`` is only counted.
+     - +test=dr3
+     - open
+   * - DR-4
+     - With toggle handshakes, a reset of one domain alone resends the
+       defaults or nothing, depending on the number of earlier writes. A
+       compute reset leaves the compute side on defaults while the
+       registers read back programmed values.
+     - serious
+     - Reset states synchronized both ways, handshakes idle during either
+       reset, a full configuration transfer after a compute reset, counters
+       in the compute domain behind a snapshot, and ``COMPUTE_RESET`` on a
+       synchronizer of its own.
+     - +test=dr4
+     - open
+   * - DR-5
+     - A column enable held low through reset leaves the gated registers at
+       their power-up state, and ``res_valid`` can come up high.
+     - serious
+     - Every clock gate is enabled during its domain's reset, and valid
+       flags are never gated.
+     - four-state reset check
+     - open
+   * - DR-6
+     - With ``hresetn`` behind a synchronizer, a write in the first
+       ``hclk`` cycle after reset completes with OKAY and is dropped.
+     - serious
+     - ``hresetn`` is the fabric domain's reset directly and is timed as an
+       AHB-Lite input. Only its compute copy is synchronized.
+     - +test=dr6, unit bench ahb_registers_tb
+     - open
+   * - DR-7
+     - An outline sized from the netlist before scan leaves out about
+       850 um2 of scan flops and 400 um2 of clock, repeater and hold cells,
+       so the block lands near 55%.
+     - serious
+     - Utilization is measured on the first fully routed design with scan
+       and the clock tree, and the outline is fixed from that.
+     - utilization script
+     - open
+   * - DR-8
+     - An SRAM clock advance of 50 ps set at SS is about 30 ps at FF, and a
+       write-data register beside the partial store misses the derated SRAM
+       hold by about 1 ps.
+     - serious
+     - The advance is set for hold at FF (about 50 ps there, 80 ps at SS),
+       and remaining hold cells sit beside the launching registers.
+     - sign-off timing (FF hold at SRAM inputs)
+     - open
+   * - DR-9
+     - ``base_ready``, registered in the east band about 250 um from its
+       pin, cannot meet the 540 ps output budget.
+     - serious
+     - The ``base_ready`` register and the pass beat counter sit at the
+       west edge. An early clock tap for the west band was rejected,
+       because the budgets count from the mean clock arrival and port
+       registers must stay within 30 ps of it.
+     - sign-off timing (SS setup on ``res_*`` and ``base_ready``, clocks at
+       port registers)
+     - open
+   * - DR-10
+     - Tile changes cost two or three cycles each, about 20 in a two-token
+       segment, and were not budgeted.
+     - lesser
+     - Budgeted within the 2% throughput allowance (specification,
+       section 7).
+     - +test=workload
+     - open
+   * - DR-11
+     - The exponent that places the window was unclear for subnormal
+       inputs.
+     - lesser
+     - A subnormal counts as exponent -6 (Padauk-LoRA interface, section
+       6.1).
+     - model tests
+     - open
+   * - DR-12
+     - A two-stage final FP32 add needed about 860 ps of LVT logic at SS in
+       its alignment stage, against about 680 ps.
+     - lesser
+     - The add takes three stages, which the four-cycle rotation allows.
+     - stage-slack report, sign-off timing
+     - open
+   * - DR-13
+     - The flop count, the chain lengths and the size of ``base_pipeline``
+       were understated.
+     - lesser
+     - Corrected to about 12,400 flops and chains of about 1,080
+       (specification, sections 11 and 12).
+     - floorplan check, synthesis figures in the runs table
+     - open
+   * - DR-14
+     - In a one-token segment with several slices every pass follows one of
+       the same token. The swap bank then loads a stale partial while the
+       live one is still in the accumulators, and h mixes alternate slices
+       with an earlier segment's data. Two-token traffic does not show it.
+     - serious
+     - A pass that follows one of the same token continues in the
+       accumulators with no exchange (specification, section 6.2).
+     - +test=dr14 (one token, two to four slices)
+     - open
+   * - DR-15
+     - A fabric reset late in a configuration transfer resets the held data
+       while the compute side captures it, so compute traffic runs on a
+       mixed or metastable configuration. The snapshot has the same hazard
+       under a compute reset. Neither a crossing check nor RTL simulation
+       shows it.
+     - serious
+     - Each crossing carries its data in a holding register without reset,
+       loaded only while the handshake is idle at both ends.
+     - +test=dr15, sign-off clock-domain crossing check
+     - open
+   * - DR-16
+     - The window's position and the order of truncation and negation were
+       undefined. A chunk of 448 x 448, -448 x 448 and -2^-18 gives 0 or
+       -2^-14 depending on the reading, and RTL and model can differ.
+     - serious
+     - Window bits 31 to 24 hold the significand at the largest exponent,
+       sign and carry lie outside, and magnitudes are truncated before the
+       sign (Padauk-LoRA interface, section 6.2).
+     - model tests, +test=dr16
+     - open
+   * - DR-17
+     - Counters were said both to keep their values and to clear in a
+       compute reset. A counter read during that reset waits for a snapshot
+       that never comes and holds ``ahb_hreadyout`` low, which blocks the
+       fabric bus.
+     - serious
+     - Counters clear with the compute reset. While the fabric side sees
+       it, counter reads, including one already waiting, complete at once
+       with zero.
+     - +test=dr17, unit bench ahb_registers_tb
+     - open
+   * - DR-18
+     - Thirteen registers in series put the result at the engine's sampling
+       edge 13 cycles after acceptance (14 with two columns), not 12, so
+       one stage is in reserve, not two, and an engine built for 12
+       reserves its write-back slot a cycle early.
+     - serious
+     - Latency is defined from the accepting edge to the sampling edge, 13
+       cycles (14 with two columns), with one stage in reserve at four
+       columns and none at two.
+     - +test=workload (latency), +test=dr2
+     - open

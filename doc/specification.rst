@@ -1,0 +1,585 @@
+.. ======================================================================
+.. specification.rst
+.. Padauk-LoRA block specification
+.. ======================================================================
+
+===============================
+Padauk-LoRA block specification
+===============================
+
+1 Design
+========
+
+Padauk-LoRA (``padauk_lora``) adds per-request low-rank corrections to the
+outputs of one matrix engine, for many adapters at once. Tokens arrive
+sorted by adapter ID, and the block groups up to eight tokens of one
+adapter into a segment. For each token it computes the rank-16 down
+projection h = A x over the layer's input, requantizes h to E4M3 and then
+adds the up projection B h to each base output as it arrives from the
+engine.
+
+The block is hardened flat in ASAP7 on a 1.2 GHz compute clock. It contains
+seven SRAM macros and about 49,000 standard cells. The die carries 32
+instances, one beside each matrix engine.
+
+The datapath is a row of ``COLUMNS`` dot-product columns. Each column
+multiplies sixteen E4M3 pairs a cycle, sums the exact products in a 32-bit
+window and rounds the chunk sum once to FP32. A double-buffered weight
+store delivers 512 bits a cycle, one half being read while the other fills
+from the weight stream. A segment scheduler requests the adapter's weight
+tiles one tile ahead of their use.
+
+``COLUMNS`` is 4. The accepted range is 2 to 4, with throughput in
+proportion, and the RTL builds 2 or 4 because three columns cannot share
+the sixteen ranks evenly. No other parameter moves the size as much
+(section 12).
+
+2 Interfaces
+============
+
+Ports, descriptor fields, tile layouts, the order of passes, the latency,
+the AHB-Lite registers and the behaviour at the ports in each reset are
+specified in the Padauk-LoRA interface, which is the reference for
+verification. The interfaces and the sections of that document that define
+them are listed below.
+
+================================  =======  ===============================
+Interface                         Clock    Padauk-LoRA interface
+================================  =======  ===============================
+Weight stream and tile request    clk      sections 1 and 3
+Activations and descriptors       clk      sections 1 and 2
+Base outputs in, results out      clk      sections 1 and 4
+AHB-Lite slave                    hclk     sections 1 and 5
+Scan                              both     section 1
+================================  =======  ===============================
+
+Pin edges are given in section 9 and port budgets in section 10.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks and modes
+--------------------
+
+The block has two clocks, which are asynchronous to each other. The compute
+clock (1.2 GHz) is one eighth of the 9.6 Gb/s pin rate of the memory stacks
+that feed the weight stream. The fabric clock (400 MHz) runs the AHB-Lite
+slave. The modes are ``func`` and ``shift``, and both clocks run at
+100 MHz in ``shift``. The clocks are listed below.
+
+=========  ===========  ============  ============  ============
+Clock      Func period  Shift period  Setup         Hold
+                                      uncertainty   uncertainty
+=========  ===========  ============  ============  ============
+``clk``    0.8333 ns    10 ns         25 ps         8 ps
+``hclk``   2.5 ns       10 ns         75 ps         8 ps
+=========  ===========  ============  ============  ============
+
+3.2 Clock gates
+---------------
+
+Clock gates are ICG cells behind the ``clock_gate`` wrapper. They gate the
+weight and activation buffer enables and each column enable, which covers
+stages 2 to 12 of its column (section 5). The test enable of every gate is
+driven by ``scan_en``. Every gate is enabled while its domain is in reset,
+so that the synchronous reset reaches every gated register, and valid flags
+are never gated.
+
+3.3 Resets
+----------
+
+Every register is reset synchronously, because ASAP7 has no scan flop with
+an asynchronous reset. The two holding registers of section 3.4 are the
+only registers without reset.
+
+``rst_n`` reaches the compute domain through a two-flop synchronizer, so the
+compute domain enters and leaves reset two ``clk`` edges after the pin.
+``hresetn`` is deasserted by the fabric synchronously to ``hclk`` and is
+used directly as the fabric domain's reset. It is timed as an AHB-Lite
+input, so a transfer in the first ``hclk`` cycle after reset is taken. Only
+its copy in the compute domain is synchronized. Each domain's reset state is
+synchronized into the other domain, and ``COMPUTE_RESET`` in STATUS has a
+synchronizer of its own.
+
+A compute reset alone abandons the segment in flight and drops every
+transfer in flight on the compute ports. All compute-side ready and valid
+outputs stay low during the reset and until the compute side has received
+a full configuration transfer, which it requests as the reset ends. That
+transfer cannot start while the fabric domain is in reset either. The
+counters clear. The fabric side keeps CONTROL and shows ``COMPUTE_RESET``.
+While it sees the compute reset, every counter read completes at once and
+returns zero, and so does a read that was already waiting when the reset
+began.
+
+A fabric reset alone returns CONTROL to its reset value, abandons the
+AHB-Lite transfer in progress and drops a counter read that waits for its
+acknowledge. The compute domain keeps the configuration that it holds and
+goes on with its traffic until the next CONTROL write sends a new one.
+
+What each reset shows at the ports is specified in the Padauk-LoRA
+interface, section 7.
+
+3.4 Crossings
+-------------
+
+Two handshakes join the domains. The configuration transfer carries CONTROL
+from ``hclk`` to ``clk``, and the snapshot carries the five snapshot
+registers from ``clk`` to ``hclk``. Each moves its data through a holding
+register without reset. The sender loads the holding register only while
+the handshake is idle at both ends and then raises its request. The
+receiver takes the holding register when the synchronized request arrives
+and acknowledges. A reset of the sending domain therefore cannot change data
+that the receiver may be taking. Both handshakes are held idle while either
+domain is in reset. Requests, acknowledges and reset states cross through
+two-flop ``sync_cell`` synchronizers.
+
+The holding registers are unknown after power-up. They are never read
+before the first load, so the four-state reset check (section 11) does not
+see them at an output.
+
+4 Arithmetic
+============
+
+Every result bit is defined by the Padauk-LoRA interface, section 6, and the
+reference model implements that definition. Inputs are OCP E4M3 with
+subnormals. The sixteen exact products of a chunk are summed in a 32-bit
+window and rounded once to FP32. Accumulation and the base add are FP32 with
+subnormal results flushed, and h is stored as E4M3 after a power-of-two
+scale.
+
+The column maps the definition onto its stages as follows. Stage 3 forms
+each product's sign, exponent sum and 8-bit significand. Stage 4 finds the
+largest exponent of the non-zero products and each lane's shift from it.
+Stage 5 shifts each magnitude into the window, truncates it at bit 0 and
+only then applies the sign, with the sign and carry bits above bit 31. The
+exact sum of sixteen such values needs 37 bits with its sign. Stages 6 to 9
+add them and round the sum to FP32. A NaN operand is carried as a flag
+beside the datapath. The requantizer scales h by 2 to the power of the
+descriptor's scale plus SCALE_BIAS, rounds to E4M3 and saturates at 448.
+
+5 Pipeline and latency
+======================
+
+The column pipeline is numbered from the acceptance of a base beat, as in
+the following table. The RTL and the stage-slack report use these stage
+numbers.
+
+=====  =====================================================  ============
+Stage  Register group                                         Place
+=====  =====================================================  ============
+0      Base port register (data and tag)                      west edge
+1      Weight bank address, captured inside the SRAM          weight banks
+2      Weight-read register: SRAM output, half select,        column
+       E4M3 decode
+3      Products: sign, exponent, 8-bit significand            column
+4      Largest exponent (duplicated) and each lane's shift    column
+5      Aligned two's-complement products                      column
+6      Carry-save sum                                         column
+7      Carry-propagate sum                                    column
+8      Leading-zero count and normalization                   column
+9      Chunk sum rounded to FP32                              west band
+10     FP32 add: exponent difference and swap                 west edge
+11     FP32 add: alignment and addition                       west edge
+12     FP32 add: normalization and rounding, result register  west edge
+=====  =====================================================  ============
+
+5.1 Latency
+-----------
+
+Latency is counted from the ``clk`` edge that accepts a base beat to the
+edge at which the engine samples its result. The stage 0 register captures
+the beat at the accepting edge (edge 0), and stage n captures at edge n.
+The result register loads at edge 12, ``res_valid`` is high after it, and
+the engine samples the result at edge 13. Thirteen registers in series
+therefore give 13 cycles. With two columns the second pair of lanes
+finishes one cycle later, and the result beat leaves at edge 14.
+
+The limit is 14 cycles, so one stage is in reserve for timing work at four
+columns and none at two. The engine reserves its write-back slot at this
+fixed latency, which never varies with data or traffic.
+
+5.2 Stage balance
+-----------------
+
+A stage's slack is the worst setup slack of the paths that end at its
+register group. On the routed database the slack of every stage from 2 to
+12 must lie within 65 ps of the worst of them. Fanout, not logic depth, is
+expected to set the worst stages, because the largest-exponent register
+drives all sixteen shifters and the weight read and the intermediate
+broadcast reach every column across the macros. The weight-read register
+therefore sits in the column at the end of the read wire, and the
+largest-exponent register is duplicated. A stage with slack to spare gets
+logic moved into it, or its cells are recovered to smaller and higher-Vt
+ones.
+
+5.3 Pipeline detail
+-------------------
+
+The base data waits for stage 10 in a circular buffer whose entries are
+clock-gated, not in a shift register. The ``base_ready`` register and the
+pass beat counter sit in ``base_pipeline`` beside the port registers. In
+down projection stages 10 to 12 add into the rank's accumulator, and the
+three-stage add closes within the four cycles between updates of one rank.
+
+6 Data flow
+===========
+
+6.1 Down projection
+-------------------
+
+Down projection runs tile-major and token-minor, so one resident tile
+serves every token of the segment. A down tile holds A for one 1,024-element
+slice (16 ranks by 1,024, 16 KB). Column j computes ranks 4j to 4j+3, one
+rank a cycle in rotation. A 16-element activation chunk is read once every
+four cycles and broadcast to all columns. A pass over one tile for one
+token takes 256 cycles, and each rank's FP32 accumulator is updated every
+fourth cycle. The down tile layout is given in the Padauk-LoRA interface,
+section 3.3.
+
+6.2 Partials and the swap bank
+------------------------------
+
+Partials cross slices through the partial store. A 16-entry FP32 swap bank
+in ``partial_control`` lets a change of token cost no cycle. During a pass
+the bank writes back the previous token's partials and then loads those of
+the next pass's token. Each rank's accumulator and bank entry are exchanged
+as the rank finishes. The store serves one access a cycle, in the order
+intermediate write, save, restore, and a pass never waits for it.
+
+At the start of a down pass each rank's accumulator takes one of three
+starting values, selected as in the following table.
+
+============  ==============================  ================================
+Select        Pass                            Starting value
+============  ==============================  ================================
+zero          first slice of a token          +0
+continue      follows a pass of the same      the accumulator's own value,
+              token (one-token segment)       with no exchange
+restore       any other                       the token's partial from the
+                                              swap bank
+============  ==============================  ================================
+
+A one-token segment therefore keeps its partials in the accumulators across
+all of its slices and never uses the bank. At the end of a token's last
+slice its sixteen sums go to the requantizer instead of the store.
+
+6.3 Intermediate
+----------------
+
+The requantizer writes each token's h as 16 E4M3 values (two words) to the
+partial store. For the up projection the current token's h is loaded into a
+broadcast register that feeds all columns, and the next token's is
+preloaded beside it, so a pass can start as soon as its tile is resident.
+
+6.4 Up projection
+-----------------
+
+Up projection reuses the columns. An up tile holds B for 1,024 outputs
+(1,024 by 16, 16 KB), four output rows to a word. An accepted base beat
+addresses the resident half directly with ``base_column[7:0]``. Column j
+dots its 16 weights with the token's h, and lane j of the base beat is added
+to the chunk sum in stages 10 to 12. The up tile layout is given in the
+Padauk-LoRA interface, section 3.3. With ``COLUMNS = 2`` the layouts are the
+same, each column takes two lanes on alternate cycles, and ``base_ready`` is
+high on every other cycle at most.
+
+6.5 Tiles and halves
+--------------------
+
+Tile requests run one tile ahead, and a segment's first tile is fetched
+during the previous segment's last up tile. A half is refilled only after
+the last read of its old tile, and read only after the last word of its new
+tile is written.
+
+7 Throughput
+============
+
+A 4,096-wide layer at rank 16 needs 65,536 products for each projection of a
+token. Four columns of sixteen products make 64 a cycle, so each projection
+takes 1,024 cycles and a token takes 2,048.
+
+A segment of T tokens with four slices and four output tiles uses eight
+16 KB tiles. Each tile is read in T passes of 256 cycles, while the next
+tile streams in as 512 beats of 256 bits. From T = 2 the passes over a tile
+last at least as long as the next tile's stream, so the columns set the
+pace at 2,048 cycles a token. At T = 2 the two rates are equal. A one-token
+segment runs at the stream's rate, 4,096 cycles a token. With two columns
+every pass takes twice as long and the rate halves.
+
+Because of the half rules of section 6.5, each tile change costs two or
+three cycles. A two-token segment has eight tile changes in 4,096 cycles,
+about 20 cycles or 0.5%. The limit allows 2% over 2,048 cycles for tile and
+segment changes, which is 2,088.96, so the workload run must measure at
+most 2,089 cycles a token over back-to-back two-token segments. It prints
+``FIGURE cycles_per_token N`` and ``FIGURE latency_cycles N``.
+
+8 Memories
+==========
+
+Every macro sits behind a wrapper of its own (``sram_256x256``,
+``sram_256x128``, ``sram_128x64``), which is also modelled for simulation.
+The macros are listed below. Their powers are estimates used for IR
+analysis.
+
+================  ====================  =====  =============  ==========  =====
+Use               Macro                 Count  Size (um)      Area (um2)  mW
+================  ====================  =====  =============  ==========  =====
+Weight store      ``fakeram7_256x256``  4      33.25 x 84.0   11,172      4.0
+Activation store  ``fakeram_256x128``   2      16.72 x 84.0   2,809       2.0
+Partial store     ``fakeram7_128x64``   1      16.72 x 21.6   361         0.8
+Total                                   7                     14,342      20.8
+================  ====================  =====  =============  ==========  =====
+
+The weight store is two halves of 16 KB, one tile each. Each half is a pair
+of banks, lane pair 0 (columns 0 and 1) and lane pair 1 (columns 2 and 3),
+which are read together as one 512-bit word. Weight beat 2a writes lane
+pair 0 at address a of the filling half, and beat 2a+1 writes lane pair 1.
+The activation store holds eight 1 KB token slices and is used as a ring.
+The partial store holds 8 words of FP32 partials and 2 words of E4M3 h for
+each of up to eight tokens, 80 of its 128 words.
+
+8.1 SRAM timing
+---------------
+
+The SRAM timing views exist for one typical corner only. They give 218 ps
+clock to output, 50 ps setup and 50 ps hold. Sign-off derates them by 10%
+in the pessimistic direction at every corner (240 ps, 55 ps and 55 ps), and
+every figure on an SRAM path is an estimate until views for the sign-off
+corners exist.
+
+The SRAM clock pins are fed from a branch of their own that arrives ahead
+of the register tree by about 50 ps at FF. The same branch is about 80 ps
+ahead at SS, because buffer delay shrinks at FF. The advance is set for
+hold at FF. A register that launches into an SRAM input must arrive no
+earlier than the derated hold plus the hold uncertainty less the advance.
+
+* At FF the bound is 55 + 8 - 50 = 13 ps. The shortest such path, a
+  write-data register beside the partial store, takes about 32 ps, which
+  leaves about 19 ps before OCV.
+* At SS the bound is 55 + 8 - 80 = -17 ps, so every path meets hold.
+
+The advance is paid on the setup side of the paths into the SRAMs, which
+keep 833 - 80 - 55 - 25 = 673 ps at SS for clock to output and wire. The
+read paths gain it, and keep 833 + 80 - 240 - 25 = 648 ps at SS for the
+read wire, the half select and the decode into stage 2. Hold cells that are
+still needed are placed beside the launching registers, outside the
+channels.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is a 2:1 rectangle at 52% utilization. Utilization counts
+standard cells (taps, fill and decap aside) and macros over the core area.
+The planned standard-cell area as placed is about 10,000 um2, which
+includes scan flops, the clock tree, repeaters and hold cells. With the
+14,342 um2 of macros the core is derived as follows.
+
+* Cells and macros: 10,000 + 14,342 = 24,342 um2.
+* Core area at 52%: 24,342 / 0.52 = 46,810 um2.
+* Height: (46,810 / 2) ^ 0.5 = 153 um, width 2 x 153 = 306 um.
+
+The core is therefore about 306 by 153 um, and the macros take 31% of it.
+The project's utilization script measures the routed design of the first
+full pass, with scan flops and the clock tree in, and the outline is fixed
+from that measurement.
+
+9.2 Regions
+-----------
+
+The regions follow the data flow, as in the following table.
+
+===============================  =============================================
+Region                           Contents
+===============================  =============================================
+North band, full macro height,   Lane pair 0 banks at the west and lane pair 1
+flush with the north edge        banks at the east, each pair as halves 0 and
+                                 1 facing each other across a channel
+Centre, flush with the south     Both activation banks, between the two pairs
+edge
+South band                       Columns 0 and 1 under lane pair 0, columns 2
+                                 and 3 under lane pair 1
+West band, about 40 um           Base and result port registers, base buffer,
+                                 ``base_ready``, the four FP32 adders with
+                                 their accumulators, the requantizer, and the
+                                 partial store at the south-west corner
+East band                        Segment scheduler, AHB-Lite slave and the
+                                 crossings
+===============================  =============================================
+
+The north band is 84 um high, which leaves 69 um for the columns below it.
+Across the width of the core the west band, the four weight banks and the
+two activation banks take 40 + 4 x 33.25 + 2 x 16.72 = 206 um, and the
+remaining 100 um holds the two channels, the macro spacing and the east
+band.
+
+9.3 Pins
+--------
+
+Pins are assigned to edges by interface, so that each faces the logic that
+it serves. The pin counts are given below.
+
+=====  ===============================================  =====
+Edge   Interfaces                                       Pins
+=====  ===============================================  =====
+West   Base outputs, results, ``clk``, ``rst_n``        287
+North  Weight stream and tile request                   272
+South  Activations                                      132
+East   AHB-Lite, ``hclk``, ``hresetn``, scan            120
+=====  ===============================================  =====
+
+The west edge is the densest, with a mean pitch of 0.53 um. The weight pins
+lie along the north edge above the two channels, and the activation pins
+lie along the south edge below the activation banks.
+
+9.4 Macros
+----------
+
+Every SRAM has its pins on one vertical edge, on M4. Each macro is placed
+R0 or MY so that its pins face its channel, and none is rotated. Each
+channel gets a soft placement blockage at its mouth, so the channel stays
+open for the wires to the macro pins.
+
+9.5 Routing layers
+------------------
+
+Signals use M1 to M7, and M8 and M9 carry power only. The SRAMs block M1 to
+M4, so signals cross them on M5 to M7. The 512-bit weight read and the
+intermediate broadcast are the main wires across the macros.
+
+9.6 Power grid and IR drop
+--------------------------
+
+The grid has rails on M1 and M2, straps on M5 and M6, sparse straps on M7
+and meshes on M8 and M9. The block's supply pins (``VDD`` and ``VSS``) are
+on M9.
+
+Static IR drop is limited to 2% on each rail, 14 mV at the 0.7 V nominal
+supply. That limit covers the whole path from the chip's supply to the cell
+rails, and the drops of the top-level grid and the block add. The block's
+grid is designed to take at most half of it, 1% per rail measured from its
+M9 pins, and the other half is left to the top level. The analysis uses the
+macro powers of section 8, which are estimates. Assuming those powers are
+drawn at 0.7 V, the macros alone draw about 20.8 / 0.7 = 30 mA on each rail
+(5.7 mA for each 256x256, 2.9 mA for each 256x128, 1.1 mA for the 128x64).
+The standard-cell current comes from the activity of the workload run.
+
+10 Timing budgets
+=================
+
+10.1 Corners
+------------
+
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, each with
+extracted parasitics and a 5% OCV derate. The clock uncertainties are those
+of section 3.1. The SRAM views are derated as in section 8.1. SLVT cells are
+limited to 25% of the cells, for the product's leakage budget, and LVT
+cells are unrestricted.
+
+10.2 Ports
+----------
+
+Port budgets are counted from the mean clock arrival at the block's
+registers. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output
+drives 5 fF. The budgets outside the block are listed below, each for input
+and output delay, with minimum delays of zero. The time inside the block is
+the rest of the period.
+
+============================  =========================  ======  =======  ======
+Interface                     Ports                      Clock   Outside  Inside
+============================  =========================  ======  =======  ======
+Base outputs and results      ``base_*``, ``res_*``      clk     540 ps   293 ps
+Weights and tile request      ``wt_*``                   clk     375 ps   458 ps
+Activations                   ``act_*``                  clk     333 ps   500 ps
+AHB-Lite and fabric reset     ``ahb_*``, ``hresetn``     hclk    1.25 ns  1.25 ns
+============================  =========================  ======  =======  ======
+
+The base and result ports are the tightest. The matrix engine samples and
+launches deep in its accumulator pipeline, so 540 ps of the 833 ps period
+are spent outside the west edge. The 293 ps inside lose 25 ps to
+uncertainty and up to 30 ps to the port register's distance from the mean
+clock arrival, which leaves about 238 ps for the pin wire, any buffer and
+the register. The port registers, ``base_ready`` and the final FP32 add
+must therefore sit at the west edge.
+
+``rst_n`` is asynchronous to ``clk`` and reaches only the first flop of its
+synchronizer, so it has no budget. The scan ports are timed in ``shift``
+only. In ``func`` ``scan_en`` is held at 0 by case analysis, because it is
+static in that mode.
+
+10.3 Clock arrival
+------------------
+
+Every port register must lie within about 30 ps of the mean clock arrival.
+The register tree of ``clk`` is therefore built with a bounded skew and
+balanced across the whole block, and the west band gets no early tap. The
+SRAM branch of section 8.1 is the only deliberate offset, and it is
+balanced by hand.
+
+11 Test
+=======
+
+Scan is full, in 12 chains, and no chain mixes clocks. The planned chains
+are listed below.
+
+========  ======  ==================
+Chains    Clock   Flops in each
+========  ======  ==================
+0 to 10   clk     about 1,080
+11        hclk    about 500
+========  ======  ==================
+
+Flops are swapped to SDFH cells after the floorplan and stitched by location
+after global placement. SDFH has only a QN output, so the chains invert. The
+test enable of every clock gate is ``scan_en``, so every gated flop shifts.
+The project's own checks are listed below.
+
+* A scan shift simulation through every chain, at the ``shift`` period.
+* A short four-state simulation in which the gate enables are forced low and
+  the stage registers forced to 1 before reset, and after reset every valid
+  and ready output is 0 and no control output is unknown.
+* Testbench runs that reset each domain alone in mid-traffic and make an
+  access in the first cycle after each reset ends.
+
+12 Units and size
+=================
+
+The units are listed below with their planned sizes at ``COLUMNS = 4``.
+These are planned counts until the synthesis figures are recorded in
+the runs table.
+
+======================================  =================================  ==========  ==========
+Module                                  Function                           Cells       Flops
+======================================  =================================  ==========  ==========
+``dot_column`` x4                       Operand registers, E4M3 products,  8,500 each  1,300 each
+                                        alignment, reduction, FP32
+                                        rounding
+``fp32_adder`` x4                       Three-stage FP32 add at the west   1,100 each  250 each
+                                        edge, accumulator rotation
+``base_pipeline``                       Base port register, base buffer,   3,000       1,900
+                                        ``base_ready`` and pass count,
+                                        result register
+``partial_control``, ``requantizer``    Swap bank, partial save and        3,000       1,600
+                                        restore, requantization,
+                                        intermediate broadcast
+``weight_buffer``                       Weight stream input, fill          2,200       1,300
+                                        control, read multiplexer and
+                                        register
+``activation_buffer``                   Descriptor split, slice ring,      1,200       600
+                                        chunk broadcast
+``segment_scheduler``                   Segment sequencing, tile           1,000       300
+                                        requests, half ownership, pass
+                                        control
+``ahb_registers``                       AHB-Lite slave, registers,         1,000       500
+                                        crossings
+``sram_*``, ``clock_gate``,             Wrappers                           100         10
+``sync_cell``
+Total                                                                      49,900      12,410
+======================================  =================================  ==========  ==========
+
+The dot-product columns hold more than two thirds of the cells, so
+``COLUMNS`` sets the size. At the first synthesis ``COLUMNS`` is set to the
+value nearest 49,000 cells. The sign-off limit holds synthesis to twice the
+estimate, 98,000 cells.
