@@ -221,12 +221,14 @@ Offset   Name         Access  Reset        Contents
 
 ENABLE allows the start of new segments. A segment in progress always
 completes. SCALE_BIAS is added to each descriptor's scale, so the
-requantizer scales by 2 to the power scale + SCALE_BIAS.
+requantizer scales by 2 to the power scale + SCALE_BIAS. The sum
+(-48 to 46) is used as it is, with no wrap or clamp.
 
 COMPUTE_RESET reads 1 while the compute domain is in reset, through a
 synchronizer of its own. CONFIG_PENDING reads 1 from a CONTROL write, or
 from a request of the compute domain, until that configuration has been
-taken by the compute domain.
+taken by the compute domain. It also reads 1 during a compute reset,
+because the compute domain then holds no valid configuration.
 
 TOKENS and SEGMENTS count completed segments, a segment completing when the
 last result beat of its last pass leaves. STALLS counts the cycles in which
@@ -256,7 +258,8 @@ A read of TOKENS, SEGMENTS, STALLS, ERRORS or ACTIVE requests a snapshot
 from the compute domain. The compute side copies all five values into a
 holding register with no reset in one cycle and acknowledges. The read
 completes with the requested value once the acknowledge arrives, after a
-few ``hclk`` cycles with ``ahb_hreadyout`` low. While the fabric side sees
+few ``hclk`` cycles with ``ahb_hreadyout`` low. A read completes within
+12 ``hclk`` cycles. While the fabric side sees
 the compute domain in reset, such a read completes at once and returns
 zero. A read already waiting when the compute reset begins completes with
 zero as soon as the fabric side sees that reset.
@@ -337,7 +340,8 @@ to the last input of slice S-1, by the FP32 add of section 6.3. The result
 h[r] is requantized: multiplied by 2 to the power of the scale of section
 5.2, rounded once to E4M3 with round to nearest even and subnormals, and
 then, when its magnitude is above 448 or infinite, replaced by 448 of its
-sign. A NaN gives 0x7F. A zero keeps its sign.
+sign. A NaN gives 0x7F. A zero, and a value that rounds to zero, keeps
+its sign.
 
 6.5 Up projection
 -----------------
@@ -348,7 +352,9 @@ B[o][0 to 15] and the requantized h[0 to 15].
 7 Resets
 ========
 
-Every register is reset synchronously. ``rst_n`` reaches the compute
+Every register with a reset value is reset synchronously. The holding
+registers of sections 5.3 and 5.4 and the synchronizer flops have no
+reset. ``rst_n`` reaches the compute
 domain through a two-flop synchronizer, so the compute domain enters and
 leaves reset two ``clk`` edges after the pin. ``hresetn`` is the fabric
 domain's reset as it stands, so an AHB-Lite transfer in the first ``hclk``
@@ -374,3 +380,17 @@ CONTROL returns to its reset value, an AHB-Lite transfer in progress is
 abandoned, and a snapshot read waiting for its acknowledge is dropped.
 The compute domain keeps the configuration that it holds and goes on with
 its traffic until the next CONTROL write sends a new one.
+A transfer that the fabric reset cuts short leaves the compute domain with
+either the old or the new configuration, never a mix, and ACTIVE shows
+which. CONTROL then reads its reset value, so CONTROL and ACTIVE can
+differ until the next write.
+
+7.3 Reset state across the domains
+-----------------------------------
+
+Each domain's reset state reaches the other through a synchronizer and is
+held there until the other domain has seen it. COMPUTE_RESET and the
+zero-returning snapshot reads therefore last until about two ``hclk`` and
+two ``clk`` cycles after the compute reset ends. Both handshakes stay idle
+for about five ``hclk`` cycles after a fabric reset ends. A CONTROL write
+in that time is taken at once and its transfer starts afterwards.
