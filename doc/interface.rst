@@ -352,9 +352,9 @@ B[o][0 to 15] and the requantized h[0 to 15].
 7 Resets
 ========
 
-Every register with a reset value is reset synchronously. The holding
-registers of sections 5.3 and 5.4 and the synchronizer flops have no
-reset. ``rst_n`` reaches the compute
+Every control register is reset synchronously. The holding registers of
+sections 5.3 and 5.4, the synchronizer flops and datapath registers whose
+contents reach an output only behind a valid flag have no reset. ``rst_n`` reaches the compute
 domain through a two-flop synchronizer, so the compute domain enters and
 leaves reset two ``clk`` edges after the pin. ``hresetn`` is the fabric
 domain's reset as it stands, so an AHB-Lite transfer in the first ``hclk``
