@@ -1,0 +1,89 @@
+# ======================================================================
+# checks.mk
+# Project checks beside the sign-off command
+# ======================================================================
+
+CHECK_THREADS ?= 4
+CHECK_SEED    ?= 1
+CHECK_DIR     ?= build/checks
+CHECK_REPORTS ?= build/reports
+CHECK_MODELS  := $(CHECK_DIR)/cells
+
+# The routed layout by default, the placed one by override
+CHECK_DEF     ?= build/final/$(DESIGN_TOP).def
+CHECK_SPEF    ?= $(wildcard build/final/$(DESIGN_TOP).spef)
+CHECK_NETLIST ?= build/place/$(DESIGN_TOP).place.v
+CHECK_CHAINS  ?= build/place/scan_chains.txt
+CHECK_SDC     ?= constraints/func.sdc
+
+.PHONY: checks stage-slack slvt-share utilization reset-check scan-shift
+
+checks: stage-slack slvt-share utilization reset-check scan-shift
+
+# ----------------------------------------------------------------------
+# Stage balance, SS corner
+# ----------------------------------------------------------------------
+
+# Clocks are propagated on a layout with its tree, ideal before it
+STAGE_PROPAGATED ?= 1
+
+stage-slack:
+	mkdir -p $(CHECK_DIR) $(CHECK_REPORTS)
+	PLATFORM_DIR='$(PLATFORM_DIR)' \
+	STAGE_DESIGN='$(CHECK_DEF)' \
+	STAGE_SDC='$(CHECK_SDC)' \
+	STAGE_SPEF='$(CHECK_SPEF)' \
+	STAGE_PROPAGATED='$(STAGE_PROPAGATED)' \
+	STAGE_MACROS='$(DESIGN_MACROS)' \
+	STAGE_REPORT=$(CHECK_REPORTS)/stage_slack.rpt \
+	laypnr -threads $(CHECK_THREADS) -exit scripts/stage_slack.tcl > $(CHECK_DIR)/stage_slack.log 2>&1 \
+	  || { grep -v 'STA-1212' $(CHECK_DIR)/stage_slack.log | tail -n 30; exit 1; }
+	cat $(CHECK_REPORTS)/stage_slack.rpt
+
+# ----------------------------------------------------------------------
+# SLVT share and utilization
+# ----------------------------------------------------------------------
+
+# --report-only until the outline is fixed from the first routed design
+UTILIZATION_FLAGS ?=
+
+slvt-share:
+	python3 scripts/slvt_share.py $(CHECK_DEF)
+
+utilization:
+	PLATFORM_DIR='$(PLATFORM_DIR)' python3 scripts/utilization.py $(CHECK_DEF) $(UTILIZATION_FLAGS)
+
+# ----------------------------------------------------------------------
+# Cell models for the simulator
+# ----------------------------------------------------------------------
+
+$(CHECK_MODELS)/cells_R.v: scripts/scan_shift.py
+	PLATFORM_DIR='$(PLATFORM_DIR)' python3 scripts/scan_shift.py models --out $(CHECK_MODELS)
+
+# ----------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------
+
+RESET_FILES = $(abspath $(DESIGN_FILES) $(DESIGN_MACROS:%=tb/macros/%.sv) \
+                $(CHECK_MODELS)/cells_R.v $(CHECK_MODELS)/cells_L.v $(CHECK_MODELS)/cells_SL.v \
+                tb/reset_check_tb.sv)
+
+reset-check: $(CHECK_MODELS)/cells_R.v
+	mkdir -p $(CHECK_DIR)/reset
+	printf '%s\n' $(RESET_FILES) > $(CHECK_DIR)/reset/files.f
+	poppy sim -f $(CHECK_DIR)/reset/files.f --top reset_check_tb --seed $(CHECK_SEED) --threads 1 \
+	  > $(CHECK_DIR)/reset/run.log 2>&1 \
+	  || { grep -B1 -A1 'ERROR\|error' $(CHECK_DIR)/reset/run.log | head -n 40; grep '^reset_check:' $(CHECK_DIR)/reset/run.log; exit 1; }
+	grep '^reset_check:' $(CHECK_DIR)/reset/run.log
+
+# ----------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------
+
+scan-shift: $(CHECK_MODELS)/cells_R.v
+	python3 scripts/scan_shift.py prepare --chains $(CHECK_CHAINS) --netlist $(CHECK_NETLIST) \
+	  --models $(CHECK_MODELS) --out $(CHECK_DIR)/scan
+	poppy sim -f $(CHECK_DIR)/scan/files.f --top scan_shift_tb -nospecify --seed $(CHECK_SEED) --threads 1 \
+	  +chains=$(CHECK_DIR)/scan/chains.txt +seed=$(CHECK_SEED) > $(CHECK_DIR)/scan/run.log 2>&1 \
+	  || { grep -A1 'ERROR\|error' $(CHECK_DIR)/scan/run.log | head -n 40; grep 'scan_shift:' $(CHECK_DIR)/scan/run.log; exit 1; }
+	grep 'scan_shift:' $(CHECK_DIR)/scan/run.log
