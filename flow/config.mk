@@ -1,0 +1,81 @@
+# ======================================================================
+# config.mk
+# Layout settings of padauk_lora by flow stage
+# ======================================================================
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME     = padauk_lora
+export DESIGN_NICKNAME = padauk_lora
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------
+# Netlist, libraries and constraints
+# ----------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/padauk_lora.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/func.sdc
+
+# SDC_FILE is cleared after synthesis, so the checks read it under this name
+export FLOW_SDC_FILE        = $(SDC_FILE)
+
+# Setup is judged at SS, and the first Vt gives taps, ties and clock buffers
+export CORNER       = WC
+export ASAP7_USE_VT = LVT RVT
+
+MACROS = fakeram7_256x256 fakeram_256x128 fakeram7_128x64
+
+export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# M8 and M9 get a resistance, since the platform gives them none
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# Standard-cell area with scan flops and the clock tree, taps and fill
+# aside (um2). The outline is sized from it, not from the netlist.
+export CELL_AREA_ESTIMATE ?= 10000
+
+# Cells and macros over the core, at a 2:1 outline. Margins are bottom,
+# top, left and right (um).
+export CORE_UTILIZATION   = 52
+export CORE_ASPECT_RATIO  = 0.5
+export CORE_MARGIN        = 2.16 2.16 4.32 4.32
+
+export FOOTPRINT_TCL      = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# Keep-out between macros and rows, also the macros' placement halo
+export MACRO_ROWS_HALO_X  = 2.16
+export MACRO_ROWS_HALO_Y  = 1.08
+
+export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H            = M4
+export IO_PLACER_V            = M5
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL         = $(FLOW_DIR)/global_place_report.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_check.tcl
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# Signals stay on M1 to M7, and M8 and M9 carry the supply mesh
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7

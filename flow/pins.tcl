@@ -1,0 +1,109 @@
+# ======================================================================
+# pins.tcl
+# Pin regions by die edge
+# ======================================================================
+
+set block [ord::get_db_block]
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc signal_ports {args} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    foreach pattern $args {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}
+
+proc macros_of {master_name} {
+  set insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend insts [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $insts] {
+    lappend sorted [lindex $entry 1]
+  }
+  return $sorted
+}
+
+set die [$block getDieArea]
+
+# ======================================================================
+# North: weight stream and tile requests over the weight channels
+# ======================================================================
+
+# Weight banks from west to east, each pair facing across its channel
+set weight_banks [macros_of fakeram7_256x256]
+set halo_x       [[[lindex $weight_banks 0] getHalo] xMin]
+set channels     {}
+foreach {west east} $weight_banks {
+  set x0 [um [expr {[[$west getBBox] xMax] + $halo_x}]]
+  set x1 [um [expr {[[$east getBBox] xMin] - $halo_x}]]
+  lappend channels [format "top:%.3f-%.3f" $x0 $x1]
+}
+
+# The 256-bit bus is split evenly over the two channels
+set low_bits  {}
+set high_bits {}
+foreach name [signal_ports wt_tdata*] {
+  regexp {\[([0-9]+)\]} $name -> bit
+  if {$bit < 128} {
+    lappend low_bits $name
+  } else {
+    lappend high_bits $name
+  }
+}
+set_io_pin_constraint -region [lindex $channels 0] -pin_names \
+  [concat $low_bits [signal_ports wt_tvalid wt_tready wt_tlast]]
+set_io_pin_constraint -region [lindex $channels 1] -pin_names \
+  [concat $high_bits [signal_ports wt_req_*]]
+
+# ======================================================================
+# South: activations under the activation banks
+# ======================================================================
+
+set activation_banks [macros_of fakeram_256x128]
+set x0 [um [[[lindex $activation_banks 0] getBBox] xMin]]
+set x1 [um [[[lindex $activation_banks end] getBBox] xMax]]
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $x0 $x1] -pin_names \
+  [signal_ports act_*]
+
+# ======================================================================
+# West: base outputs, results, compute clock and reset
+# ======================================================================
+
+# Clear of the partial store in the south-west corner
+set partial_store [lindex [macros_of fakeram7_128x64] 0]
+set y0 [um [expr {[[$partial_store getBBox] yMax] + $halo_x}]]
+set y1 [um [$die yMax]]
+set_io_pin_constraint -region [format "left:%.3f-%.3f" $y0 $y1] -pin_names \
+  [signal_ports base_* res_* clk rst_n]
+
+# ======================================================================
+# East: AHB-Lite, fabric clock and reset, scan
+# ======================================================================
+
+set_io_pin_constraint -region right:* -pin_names \
+  [signal_ports ahb_* hclk hresetn scan_en scan_in* scan_out*]
+
+# Every signal port must have an edge above
+set placed [signal_ports wt_* act_* base_* res_* clk rst_n ahb_* hclk hresetn scan_*]
+foreach name [signal_ports *] {
+  if {$name ni $placed} {
+    utl::error FLW 911 "Port $name has no edge in the pin plan."
+  }
+}
