@@ -157,9 +157,11 @@ as lanes 0 to 3, with m on ``base_column`` and t on ``base_token``. Within
 a pass the 256 values of m may come in any order.
 
 ``base_ready`` is a register output. It is high only while the current pass
-can take a beat, and it falls after the pass's 256th accepted beat. It
-stays low between passes until the next pass can start, which needs its up
-tile resident and its token's intermediate vector loaded.
+can take a beat, and it falls for at least one cycle after the pass's 256th
+accepted beat, even when the next pass is ready. It stays low between
+passes until the next pass can start, which needs its up tile resident and
+its token's intermediate vector loaded. With two columns it is high on
+every other cycle at most, whether or not a beat was taken.
 
 A beat whose ``base_column[9:8]`` differs from u or whose ``base_token``
 differs from t adds one to the base tag error count. It is computed as part
@@ -219,8 +221,10 @@ Offset   Name         Access  Reset        Contents
                                            CONTROL layout, [31] VALID
 =======  ===========  ======  ===========  ====================================
 
-ENABLE allows the start of new segments. A segment in progress always
-completes. SCALE_BIAS is added to each descriptor's scale, so the
+ENABLE allows the start of new segments, at their first tile request. A
+segment in progress always completes, and descriptors and activations are
+still accepted into the buffers while ENABLE is 0. SCALE_BIAS is taken at
+the start of each segment and added to its descriptor's scale, so the
 requantizer scales by 2 to the power scale + SCALE_BIAS. The sum
 (-48 to 46) is used as it is, with no wrap or clamp.
 
@@ -232,7 +236,8 @@ because the compute domain then holds no valid configuration.
 
 TOKENS and SEGMENTS count completed segments, a segment completing when the
 last result beat of its last pass leaves. STALLS counts the cycles in which
-a segment is in progress and no column starts a word. The three error
+a segment is in progress and no column starts a word. A segment is in
+progress from its first tile request until its last result beat leaves. The three error
 counts saturate at 255. All five live in the compute domain, wrap at 2^32
 where they do not saturate, and clear with the compute reset.
 
@@ -283,9 +288,10 @@ Weight fill and reads of one half       Never overlap. A half is filled only
                                         word of its new tile is written
 Activation write and chunk read on one  The read goes first. The write waits
 bank                                    one cycle, and ``act_tready`` may fall
-Partial save, restore and               Served one a cycle in a fixed order:
-intermediate write on the partial       intermediate write, save, restore. A
-store                                   pass never waits for the store
+Partial save, restore, intermediate     Served one a cycle in a fixed order:
+write and intermediate read on the      intermediate write, save, restore,
+partial store                           intermediate read. A pass never
+                                        waits for the store
 Base beat for a pass other than the     Counted as a tag error and computed in
 current one                             the current pass (section 4.1)
 ``act_tlast`` or ``act_tuser`` wrong    Counted as a framing error; framing

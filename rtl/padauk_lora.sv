@@ -3,8 +3,14 @@
 // Low-rank adapter GEMV block, top level
 // ======================================================================
 
+// Two-column builds set this on the compiler command line, because the
+// testbench instantiates the block without a parameter override.
+`ifndef PADAUK_LORA_COLUMNS
+`define PADAUK_LORA_COLUMNS 4
+`endif
+
 module padauk_lora #(
-    parameter int COLUMNS = 4
+    parameter int COLUMNS = `PADAUK_LORA_COLUMNS
 ) (
     input  logic         clk,
     input  logic         rst_n,
