@@ -81,17 +81,20 @@ module base_pipeline #(
     logic       closing;
     logic       opening;
     logic       pass_open_next;
+    logic       beat_ready;
 
-    assign accept         = base_valid & base_ready;
+    assign accept         = base_valid & beat_ready;
     assign closing        = accept & (beat_count == 8'd255);
     assign opening        = !pass_open & up_next_ready & !up_pass_open;
     assign pass_open_next = opening | (pass_open & !closing);
 
     // With two columns a beat takes two read cycles, so base_ready is high
-    // on every other cycle at most.
+    // on every other cycle at most. The port register drives the pin alone,
+    // and beat_ready is its copy for the logic inside.
     always_ff @(posedge clk) begin
         if (rst) begin
             base_ready        <= 1'b0;
+            beat_ready        <= 1'b0;
             pass_open         <= 1'b0;
             up_pass_open      <= 1'b0;
             beat_count        <= '0;
@@ -102,7 +105,8 @@ module base_pipeline #(
             pass_segment_last <= 1'b0;
             pass_tokens       <= '0;
         end else begin
-            base_ready   <= pass_open_next & !(base_ready & (LANES == 2));
+            base_ready   <= pass_open_next & !(beat_ready & (LANES == 2));
+            beat_ready   <= pass_open_next & !(beat_ready & (LANES == 2));
             pass_open    <= pass_open_next;
             up_pass_open <= opening;
             if (opening) begin
@@ -138,7 +142,7 @@ module base_pipeline #(
 
     clock_gate port_gate (
         .clk         (clk),
-        .enable      (base_ready | rst),
+        .enable      (beat_ready | rst),
         .test_enable (scan_en),
         .gated_clk   (port_clk)
     );
@@ -326,8 +330,16 @@ module base_pipeline #(
     assign column_enable = |valid[7:1];
     assign adder_enable  = |valid[11:8];
 
+    // Entries 12 to 15 do not exist. Bit 2 of a read index is cleared when
+    // bit 3 is set, so every read lands on an entry.
+    logic [3:0] read_entry_8;
+    logic [3:0] read_entry_11;
+
+    assign read_entry_8  = {entry[8][3], entry[8][2] & !entry[8][3], entry[8][1:0]};
+    assign read_entry_11 = {entry[11][3], entry[11][2] & !entry[11][3], entry[11][1:0]};
+
     // Base lanes for the adders' stage-9 operand register
-    assign base_lanes_8 = entry_data[entry[8]];
+    assign base_lanes_8 = entry_data[read_entry_8];
 
     // ==================================================================
     // Result register, stage 12
@@ -341,6 +353,15 @@ module base_pipeline #(
 
     assign result_11 = valid[11] & up[11] & (lane[11] | (LANES == 1));
 
+    // The entry select is a kept wire, so that synthesis applies the reset
+    // behind it. Merged into the select, the reset tree's delay adds to the
+    // select's own.
+    (* keep *) logic [9:0] column_11;
+    (* keep *) logic [2:0] token_11;
+
+    assign column_11 = entry_column[read_entry_11];
+    assign token_11  = entry_token[read_entry_11];
+
     always_ff @(posedge clk) begin
         if (rst) begin
             res_valid_12    <= 1'b0;
@@ -351,8 +372,8 @@ module base_pipeline #(
             res_valid_12    <= result_11;
             segment_done_12 <= result_11 & segment_last[11];
             if (result_11) begin
-                res_column_12 <= entry_column[entry[11]];
-                res_token_12  <= entry_token[entry[11]];
+                res_column_12 <= column_11;
+                res_token_12  <= token_11;
             end
         end
     end

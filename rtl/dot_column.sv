@@ -28,11 +28,17 @@ module dot_column #(
     // Clock gate and valid pipeline
     // ------------------------------------------------------------------
 
+    // The reset has a kept net of its own, from which synthesis buffers
+    // this column's reset apart from the rest of the block
+    (* keep *) logic column_reset;
+
+    assign column_reset = rst;
+
     logic gated_clk;
 
     clock_gate column_gate (
         .clk         (clk),
-        .enable      (column_enable | rst),
+        .enable      (column_enable | column_reset),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );
@@ -45,7 +51,7 @@ module dot_column #(
     logic valid_7;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (column_reset) begin
             valid_2 <= 1'b0;
             valid_3 <= 1'b0;
             valid_4 <= 1'b0;
@@ -65,89 +71,169 @@ module dot_column #(
     end
 
     // ------------------------------------------------------------------
-    // Stage 2: weight read and operand
+    // Stage 2: weight read, E4M3 decode and exponent sums
     // ------------------------------------------------------------------
 
-    logic [127:0] weight_selected;
+    // A decoded code holds the sign, the significand with its hidden bit,
+    // the exponent (1 for a subnormal) and a non-zero flag.
+    localparam int DECODED = 10;
+
+    function automatic logic [DECODED-1:0] decode(input logic [7:0] code);
+        logic normal;
+
+        normal = code[6:3] != 4'd0;
+        return {code[7], normal, code[2:0], code[6:4], code[3] | !normal, code[6:0] != 7'd0};
+    endfunction
+
+    function automatic logic decoded_nan(input logic [DECODED-1:0] decoded);
+        return decoded[4:1] == 4'hF && decoded[7:5] == 3'h7;
+    endfunction
+
+    // The exponents are summed for every weight word that stage 1 may
+    // select, and the wide half and lane select comes last.
+    localparam int WORDS = 2 * LANES;
+
+    logic [127:0]             weight_words [WORDS];
+    logic [$clog2(WORDS)-1:0] word_select;
 
     if (LANES == 2) begin : two_lanes
-        logic [255:0] weight_half;
-
-        assign weight_half     = half_1 ? weight_half1 : weight_half0;
-        assign weight_selected = lane_1 ? weight_half[255:128] : weight_half[127:0];
+        assign weight_words[0] = weight_half0[127:0];
+        assign weight_words[1] = weight_half1[127:0];
+        assign weight_words[2] = weight_half0[255:128];
+        assign weight_words[3] = weight_half1[255:128];
+        assign word_select     = {lane_1, half_1};
     end else begin : one_lane
-        assign weight_selected = half_1 ? weight_half1 : weight_half0;
+        assign weight_words[0] = weight_half0;
+        assign weight_words[1] = weight_half1;
+        assign word_select     = half_1;
     end
 
-    logic [127:0] weight_2;
-    logic [127:0] operand_2;
+    // The operand is held decoded between loads
+    logic [4:0]            weight_2 [16];
+    logic [DECODED-1:0]    operand_2 [16];
+    logic [4:0]            exponent_2 [16];
+    logic [15:0]           nan_2;
+    logic [DECODED-1:0]    weight_decoded [16];
+    logic [DECODED-1:0]    operand_next [16];
+    (* keep *) logic [4:0] exponent_sum [16];
+    logic [15:0]           nan_lane;
+
+    for (genvar lane = 0; lane < 16; lane++) begin : decoders
+        logic [DECODED-1:0] word_decoded [WORDS];
+        logic [4:0]         word_sum [WORDS];
+
+        assign operand_next[lane] = operand_load_1 ? decode(operand[8*lane +: 8]) : operand_2[lane];
+
+        for (genvar word = 0; word < WORDS; word++) begin : words
+            // The sum is carried ahead by hand over kept half sums. Synthesis
+            // would otherwise build it from full-adder cells, which cannot be
+            // sized up for the wire from the weight banks.
+            logic [3:0]            weight_exponent;
+            logic [3:0]            operand_exponent;
+            (* keep *) logic [3:0] half_sum;
+            logic [3:0]            both_set;
+            logic [4:1]            carry;
+            logic [4:0]            sum;
+
+            assign word_decoded[word] = decode(weight_words[word][8*lane +: 8]);
+            assign weight_exponent    = word_decoded[word][4:1];
+            assign operand_exponent   = operand_next[lane][4:1];
+            assign half_sum           = weight_exponent ^ operand_exponent;
+            assign both_set           = weight_exponent & operand_exponent;
+            assign carry[1]           = both_set[0];
+            assign carry[2]           = both_set[1] | (half_sum[1] & both_set[0]);
+            assign carry[3]           = both_set[2] | (half_sum[2] & both_set[1]) | (half_sum[2] & half_sum[1] & both_set[0]);
+            assign carry[4]           = both_set[3] | (half_sum[3] & carry[3]);
+            assign sum                = {carry[4], half_sum ^ {carry[3:1], 1'b0}};
+
+            // A zero product gets exponent 0, below every real product
+            // exponent (2 to 30 with both biases kept), so the search for the
+            // largest exponent needs no zero flag.
+            assign word_sum[word] = (word_decoded[word][0] && operand_next[lane][0]) ? sum : 5'd0;
+        end
+
+        // The selected sum is kept so that the reset is applied behind it,
+        // not merged into the sum
+        assign weight_decoded[lane] = word_decoded[word_select];
+        assign exponent_sum[lane]   = word_sum[word_select];
+
+        assign nan_lane[lane] = decoded_nan(weight_decoded[lane]) | decoded_nan(operand_next[lane]);
+    end
 
     always_ff @(posedge gated_clk) begin
-        if (rst) begin
-            weight_2  <= '0;
-            operand_2 <= '0;
+        if (column_reset) begin
+            weight_2   <= '{default: '0};
+            operand_2  <= '{default: '0};
+            exponent_2 <= '{default: '0};
+            nan_2      <= '0;
         end else begin
-            weight_2 <= weight_selected;
-            if (operand_load_1) begin
-                operand_2 <= operand;
+            for (int lane = 0; lane < 16; lane++) begin
+                weight_2[lane] <= weight_decoded[lane][9:5];
             end
+            operand_2  <= operand_next;
+            exponent_2 <= exponent_sum;
+            nan_2      <= nan_lane;
         end
     end
 
     // ------------------------------------------------------------------
-    // Stage 3: E4M3 decode and products
+    // Stage 3: products and the first exponent levels
     // ------------------------------------------------------------------
 
-    // A zero product gets exponent 0, below every real product exponent
-    // (2 to 30 with both biases kept), so the search for the largest
-    // exponent needs no zero flag.
     logic [15:0] sign_product;
-    logic [4:0]  exponent_product [16];
     logic [7:0]  significand_product [16];
-    logic [31:0] nan_operand;
-
-    for (genvar lane = 0; lane < 16; lane++) begin : products
-        logic [7:0] weight_code;
-        logic [7:0] operand_code;
-        logic       weight_normal;
-        logic       operand_normal;
-        logic [3:0] weight_significand;
-        logic [3:0] operand_significand;
-        logic [3:0] weight_exponent;
-        logic [3:0] operand_exponent;
-
-        assign weight_code         = weight_2[8*lane +: 8];
-        assign operand_code        = operand_2[8*lane +: 8];
-        assign weight_normal       = weight_code[6:3] != 4'd0;
-        assign operand_normal      = operand_code[6:3] != 4'd0;
-        assign weight_significand  = {weight_normal, weight_code[2:0]};
-        assign operand_significand = {operand_normal, operand_code[2:0]};
-        assign weight_exponent     = weight_normal ? weight_code[6:3] : 4'd1;
-        assign operand_exponent    = operand_normal ? operand_code[6:3] : 4'd1;
-
-        assign sign_product[lane]        = weight_code[7] ^ operand_code[7];
-        assign significand_product[lane] = weight_significand * operand_significand;
-        assign exponent_product[lane]    = (weight_significand != 4'd0 && operand_significand != 4'd0)
-                                         ? 5'(weight_exponent) + 5'(operand_exponent)
-                                         : 5'd0;
-        assign nan_operand[2*lane]       = weight_code[6:0] == 7'h7F;
-        assign nan_operand[2*lane+1]     = operand_code[6:0] == 7'h7F;
-    end
-
-    // First two levels of the largest-exponent search
-    logic [4:0] pair_maximum [8];
-    logic [4:0] quad_maximum [4];
 
     always_comb begin
-        for (int pair = 0; pair < 8; pair++) begin
-            pair_maximum[pair] = (exponent_product[2*pair] > exponent_product[2*pair+1])
-                               ? exponent_product[2*pair]
-                               : exponent_product[2*pair+1];
+        for (int lane = 0; lane < 16; lane++) begin
+            sign_product[lane]        = weight_2[lane][4] ^ operand_2[lane][9];
+            significand_product[lane] = weight_2[lane][3:0] * operand_2[lane][8:5];
         end
-        for (int quad = 0; quad < 4; quad++) begin
-            quad_maximum[quad] = (pair_maximum[2*quad] > pair_maximum[2*quad+1])
-                               ? pair_maximum[2*quad]
-                               : pair_maximum[2*quad+1];
+    end
+
+    // Negative products are inverted in stage 5, and the count of them
+    // sets the correction row there
+    logic [4:0] negative_count;
+
+    always_comb begin
+        negative_count = '0;
+        for (int lane = 0; lane < 16; lane++) begin
+            negative_count = negative_count + 5'(sign_product[lane]);
+        end
+    end
+
+    // First two levels of the largest-exponent search, as a choice among
+    // four by the six comparisons of a quad, which all run at once. Of
+    // equal exponents the later one is chosen.
+    logic [4:0] quad_maximum [4];
+
+    for (genvar quad = 0; quad < 4; quad++) begin : quads
+        logic [4:0] member [4];
+        logic       above [4][4];
+        logic [3:0] chosen;
+
+        always_comb begin
+            for (int index = 0; index < 4; index++) begin
+                member[index] = exponent_2[4*quad+index];
+            end
+            for (int index = 0; index < 4; index++) begin
+                for (int other = 0; other < 4; other++) begin
+                    above[index][other] = member[index] > member[other];
+                end
+            end
+            for (int index = 0; index < 4; index++) begin
+                chosen[index] = 1'b1;
+                for (int other = 0; other < 4; other++) begin
+                    if (other < index) begin
+                        chosen[index] = chosen[index] & !above[other][index];
+                    end else if (other > index) begin
+                        chosen[index] = chosen[index] & above[index][other];
+                    end
+                end
+            end
+            quad_maximum[quad] = '0;
+            for (int index = 0; index < 4; index++) begin
+                quad_maximum[quad] = quad_maximum[quad] | (member[index] & {5{chosen[index]}});
+            end
         end
     end
 
@@ -155,21 +241,24 @@ module dot_column #(
     logic [4:0]  exponent_3 [16];
     logic [7:0]  product_3 [16];
     logic [4:0]  quad_maximum_3 [4];
+    logic [4:0]  negative_count_3;
     logic        nan_3;
 
     always_ff @(posedge gated_clk) begin
-        if (rst) begin
-            sign_3         <= '0;
-            exponent_3     <= '{default: '0};
-            product_3      <= '{default: '0};
-            quad_maximum_3 <= '{default: '0};
-            nan_3          <= 1'b0;
+        if (column_reset) begin
+            sign_3           <= '0;
+            exponent_3       <= '{default: '0};
+            product_3        <= '{default: '0};
+            quad_maximum_3   <= '{default: '0};
+            negative_count_3 <= '0;
+            nan_3            <= 1'b0;
         end else begin
-            sign_3         <= sign_product;
-            exponent_3     <= exponent_product;
-            product_3      <= significand_product;
-            quad_maximum_3 <= quad_maximum;
-            nan_3          <= |nan_operand;
+            sign_3           <= sign_product;
+            exponent_3       <= exponent_2;
+            product_3        <= significand_product;
+            quad_maximum_3   <= quad_maximum;
+            negative_count_3 <= negative_count;
+            nan_3            <= |nan_2;
         end
     end
 
@@ -177,17 +266,26 @@ module dot_column #(
     // Stage 4: largest exponent and shifts
     // ------------------------------------------------------------------
 
+    // The last level compares the half maxima across the halves, as the
+    // quads of stage 3 do.
+    logic       first_half_upper;
+    logic       second_half_upper;
+    logic [3:0] across_halves;
+    logic       first_half_larger;
     logic [4:0] half_maximum [2];
     logic [4:0] exponent_max;
     logic [4:0] shift [16];
 
+    assign first_half_upper  = quad_maximum_3[0] > quad_maximum_3[1];
+    assign second_half_upper = quad_maximum_3[2] > quad_maximum_3[3];
+    assign across_halves     = {quad_maximum_3[1] > quad_maximum_3[3], quad_maximum_3[1] > quad_maximum_3[2],
+                                quad_maximum_3[0] > quad_maximum_3[3], quad_maximum_3[0] > quad_maximum_3[2]};
+    assign first_half_larger = across_halves[{!first_half_upper, !second_half_upper}];
+    assign half_maximum[0]   = first_half_upper ? quad_maximum_3[0] : quad_maximum_3[1];
+    assign half_maximum[1]   = second_half_upper ? quad_maximum_3[2] : quad_maximum_3[3];
+    assign exponent_max      = first_half_larger ? half_maximum[0] : half_maximum[1];
+
     always_comb begin
-        for (int half = 0; half < 2; half++) begin
-            half_maximum[half] = (quad_maximum_3[2*half] > quad_maximum_3[2*half+1])
-                               ? quad_maximum_3[2*half]
-                               : quad_maximum_3[2*half+1];
-        end
-        exponent_max = (half_maximum[0] > half_maximum[1]) ? half_maximum[0] : half_maximum[1];
         for (int lane = 0; lane < 16; lane++) begin
             shift[lane] = exponent_max - exponent_3[lane];
         end
@@ -199,36 +297,38 @@ module dot_column #(
     logic [4:0]  shift_4 [16];
     logic [15:0] sign_4;
     logic [7:0]  product_4 [16];
+    logic [4:0]  negative_count_4;
     logic        nan_4;
 
     always_ff @(posedge gated_clk) begin
-        if (rst) begin
-            exponent_max_4 <= '0;
-            shift_4        <= '{default: '0};
-            sign_4         <= '0;
-            product_4      <= '{default: '0};
-            nan_4          <= 1'b0;
+        if (column_reset) begin
+            exponent_max_4   <= '0;
+            shift_4          <= '{default: '0};
+            sign_4           <= '0;
+            product_4        <= '{default: '0};
+            negative_count_4 <= '0;
+            nan_4            <= 1'b0;
         end else begin
-            exponent_max_4 <= exponent_max;
-            shift_4        <= shift;
-            sign_4         <= sign_3;
-            product_4      <= product_3;
-            nan_4          <= nan_3;
+            exponent_max_4   <= exponent_max;
+            shift_4          <= shift;
+            sign_4           <= sign_3;
+            product_4        <= product_3;
+            negative_count_4 <= negative_count_3;
+            nan_4            <= nan_3;
         end
     end
 
     // ------------------------------------------------------------------
-    // Stage 5: window alignment
+    // Stage 5: window alignment and first carry-save level
     // ------------------------------------------------------------------
 
     // The largest-exponent significand sits at window bits 31:24, and bits
     // shifted below bit 0 are dropped before the sign is applied. Negative
     // magnitudes are only inverted here, and their +1 goes into the
-    // correction row of stage 6.
+    // correction row.
     logic [31:0] window_unshifted [16];
     logic [31:0] window_magnitude [16];
     logic [31:0] window_value [16];
-    logic [4:0]  negative_count;
 
     // The unshifted word is a variable of its own, because Verilator 5.046
     // shifts {product_4[lane], 24'd0} arithmetically inside this loop.
@@ -237,10 +337,6 @@ module dot_column #(
             window_unshifted[lane] = {product_4[lane], 24'd0};
             window_magnitude[lane] = window_unshifted[lane] >> shift_4[lane];
             window_value[lane]     = window_magnitude[lane] ^ {32{sign_4[lane]}};
-        end
-        negative_count = '0;
-        for (int lane = 0; lane < 16; lane++) begin
-            negative_count = negative_count + 5'(sign_4[lane]);
         end
     end
 
@@ -251,11 +347,26 @@ module dot_column #(
     logic [4:0] correction_high;
     logic       correction_fill;
 
-    assign correction_fill = negative_count == 5'd0;
-    assign correction_low  = negative_count - 5'd1;
-    assign correction_high = 5'd0 - negative_count - 5'(correction_fill);
+    assign correction_fill = negative_count_4 == 5'd0;
+    assign correction_low  = negative_count_4 - 5'd1;
+    assign correction_high = 5'd0 - negative_count_4 - 5'(correction_fill);
 
-    logic [31:0] aligned_5 [16];
+    // Lanes 0 to 14 pass one 3:2 level here, lane 15 waits for stage 6
+    logic [31:0] level_sum [5];
+    logic [31:0] level_carry [5];
+
+    always_comb begin
+        for (int group = 0; group < 5; group++) begin
+            level_sum[group]   = window_value[3*group] ^ window_value[3*group+1] ^ window_value[3*group+2];
+            level_carry[group] = (window_value[3*group] & window_value[3*group+1])
+                               | (window_value[3*group] & window_value[3*group+2])
+                               | (window_value[3*group+1] & window_value[3*group+2]);
+        end
+    end
+
+    logic [31:0] level_sum_5 [5];
+    logic [31:0] level_carry_5 [5];
+    logic [31:0] aligned_5;
     logic [4:0]  correction_low_5;
     logic [4:0]  correction_high_5;
     logic        correction_fill_5;
@@ -263,15 +374,19 @@ module dot_column #(
     logic        nan_5;
 
     always_ff @(posedge gated_clk) begin
-        if (rst) begin
-            aligned_5         <= '{default: '0};
+        if (column_reset) begin
+            level_sum_5       <= '{default: '0};
+            level_carry_5     <= '{default: '0};
+            aligned_5         <= '0;
             correction_low_5  <= '0;
             correction_high_5 <= '0;
             correction_fill_5 <= 1'b0;
             exponent_max_5    <= '0;
             nan_5             <= 1'b0;
         end else begin
-            aligned_5         <= window_value;
+            level_sum_5       <= level_sum;
+            level_carry_5     <= level_carry;
+            aligned_5         <= window_value[15];
             correction_low_5  <= correction_low;
             correction_high_5 <= correction_high;
             correction_fill_5 <= correction_fill;
@@ -284,10 +399,10 @@ module dot_column #(
     // Stage 6: carry-save reduction
     // ------------------------------------------------------------------
 
-    localparam int LEVELS = 6;
-    localparam int ROWS [LEVELS+1] = '{17, 12, 8, 6, 4, 3, 2};
+    localparam int LEVELS = 5;
+    localparam int ROWS [LEVELS+1] = '{12, 8, 6, 4, 3, 2};
 
-    logic [WIDTH-1:0] reduction [LEVELS+1][17];
+    logic [WIDTH-1:0] reduction [LEVELS-1][12];
 
     function automatic logic [WIDTH-1:0] full_add_sum(input logic [WIDTH-1:0] first, input logic [WIDTH-1:0] second,
                                                       input logic [WIDTH-1:0] third);
@@ -300,17 +415,19 @@ module dot_column #(
     endfunction
 
     always_comb begin
-        for (int level = 0; level <= LEVELS; level++) begin
-            for (int row = 0; row < 17; row++) begin
+        for (int level = 0; level < LEVELS - 1; level++) begin
+            for (int row = 0; row < 12; row++) begin
                 reduction[level][row] = '0;
             end
         end
-        for (int lane = 0; lane < 16; lane++) begin
-            reduction[0][lane] = WIDTH'(aligned_5[lane]);
+        for (int group = 0; group < 5; group++) begin
+            reduction[0][2*group]   = WIDTH'(level_sum_5[group]);
+            reduction[0][2*group+1] = WIDTH'({level_carry_5[group], 1'b0});
         end
-        reduction[0][16] = {correction_high_5, {27{correction_fill_5}}, correction_low_5};
+        reduction[0][10] = WIDTH'(aligned_5);
+        reduction[0][11] = {correction_high_5, {27{correction_fill_5}}, correction_low_5};
 
-        for (int level = 0; level < LEVELS; level++) begin
+        for (int level = 0; level < LEVELS - 2; level++) begin
             for (int group = 0; group < ROWS[level] / 3; group++) begin
                 reduction[level+1][2*group]   = full_add_sum(reduction[level][3*group],
                                                              reduction[level][3*group+1],
@@ -325,20 +442,39 @@ module dot_column #(
         end
     end
 
+    // The last two levels are built from two-input gates, whose sum path
+    // is shorter than that of the full-adder cell, and the later rows enter
+    // them last. The kept half sums stop synthesis from mapping them back
+    // onto that cell.
+    (* keep *) logic [WIDTH-1:0] next_half_sum;
+    logic [WIDTH-1:0]            next_rows [3];
+    (* keep *) logic [WIDTH-1:0] last_half_sum;
+    logic [WIDTH-1:0]            last_sum;
+    logic [WIDTH-1:0]            last_carry;
+
+    assign next_half_sum = reduction[LEVELS-2][0] ^ reduction[LEVELS-2][1];
+    assign next_rows[0]  = next_half_sum ^ reduction[LEVELS-2][2];
+    assign next_rows[1]  = ((reduction[LEVELS-2][0] & reduction[LEVELS-2][1])
+                         | (next_half_sum & reduction[LEVELS-2][2])) << 1;
+    assign next_rows[2]  = reduction[LEVELS-2][3];
+    assign last_half_sum = next_rows[1] ^ next_rows[2];
+    assign last_sum      = last_half_sum ^ next_rows[0];
+    assign last_carry    = ((next_rows[1] & next_rows[2]) | (last_half_sum & next_rows[0])) << 1;
+
     logic [WIDTH-1:0] sum_row_6;
     logic [WIDTH-1:0] carry_row_6;
     logic [4:0]       exponent_max_6;
     logic             nan_6;
 
     always_ff @(posedge gated_clk) begin
-        if (rst) begin
+        if (column_reset) begin
             sum_row_6      <= '0;
             carry_row_6    <= '0;
             exponent_max_6 <= '0;
             nan_6          <= 1'b0;
         end else begin
-            sum_row_6      <= reduction[LEVELS][0];
-            carry_row_6    <= reduction[LEVELS][1];
+            sum_row_6      <= last_sum;
+            carry_row_6    <= last_carry;
             exponent_max_6 <= exponent_max_5;
             nan_6          <= nan_5;
         end
@@ -392,7 +528,7 @@ module dot_column #(
     logic                 nan_7;
 
     always_ff @(posedge gated_clk) begin
-        if (rst) begin
+        if (column_reset) begin
             sign_7         <= 1'b0;
             magnitude_7    <= '0;
             exponent_max_7 <= '0;
@@ -435,11 +571,15 @@ module dot_column #(
     // Sticky bit from a prefix OR of the low bits, beside the shifter
     localparam int STICKY_BITS = MAGNITUDE - 25;
 
-    logic [STICKY_BITS-1:0] low_bits_any;
+    // Padded to the reach of the 4-bit sticky index, so every read is in
+    // range. The padding is never selected while the sticky bit counts.
+    logic [15:0] low_bits_any;
 
     for (genvar bit_index = 0; bit_index < STICKY_BITS; bit_index++) begin : sticky_prefix
         assign low_bits_any[bit_index] = |magnitude_7[bit_index:0];
     end
+
+    assign low_bits_any[15:STICKY_BITS] = '0;
 
     // The chunk sum is |window sum| x 2^(exponent_max - 44), with
     // exponent_max the biased sum 2 to 30, so its exponent field is
@@ -465,7 +605,7 @@ module dot_column #(
     logic        round_up_8;
 
     always_ff @(posedge gated_clk) begin
-        if (rst) begin
+        if (column_reset) begin
             sign_8     <= 1'b0;
             exponent_8 <= '0;
             fraction_8 <= '0;
@@ -492,7 +632,31 @@ module dot_column #(
     // Rounding into the stage-9 register
     // ------------------------------------------------------------------
 
+    // The increment is a prefix AND over the stage-8 register, so round_up_8
+    // passes two gates before the long wire to the adder. Synthesis sees no
+    // wire and would fold the prefix into a chain, so its levels are kept.
     // A carry out of the fraction lands in the exponent field.
-    assign sum_8 = {sign_8, {exponent_8, fraction_8} + 31'(round_up_8)};
+    logic [30:0]            rounding_value;
+    (* keep *) logic [30:0] ones_prefix [6];
+    logic [30:0]            rounding_carry;
+
+    assign rounding_value = {exponent_8, fraction_8};
+
+    always_comb begin
+        ones_prefix[0] = rounding_value;
+        for (int level = 1; level <= 5; level++) begin
+            for (int bit_index = 0; bit_index < 31; bit_index++) begin
+                if (bit_index >= (1 << (level - 1))) begin
+                    ones_prefix[level][bit_index] = ones_prefix[level-1][bit_index]
+                                                  & ones_prefix[level-1][bit_index - (1 << (level - 1))];
+                end else begin
+                    ones_prefix[level][bit_index] = ones_prefix[level-1][bit_index];
+                end
+            end
+        end
+    end
+
+    assign rounding_carry = {ones_prefix[5][29:0], 1'b1} & {31{round_up_8}};
+    assign sum_8          = {sign_8, rounding_value ^ rounding_carry};
 
 endmodule

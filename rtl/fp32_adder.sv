@@ -26,11 +26,17 @@ module fp32_adder #(
     // Clock gate and valid pipeline
     // ------------------------------------------------------------------
 
+    // The reset has a kept net of its own, from which synthesis buffers
+    // this adder's reset apart from the rest of the block
+    (* keep *) logic adder_reset;
+
+    assign adder_reset = rst;
+
     logic gated_clk;
 
     clock_gate adder_gate (
         .clk         (clk),
-        .enable      (adder_enable | rst),
+        .enable      (adder_enable | adder_reset),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );
@@ -39,7 +45,7 @@ module fp32_adder #(
     logic valid_11;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (adder_reset) begin
             valid_9  <= 1'b0;
             valid_10 <= 1'b0;
             valid_11 <= 1'b0;
@@ -57,7 +63,7 @@ module fp32_adder #(
     // ------------------------------------------------------------------
 
     always_ff @(posedge gated_clk) begin
-        if (rst) begin
+        if (adder_reset) begin
             sum_9 <= '0;
             tag_9 <= '0;
         end else begin
@@ -67,7 +73,7 @@ module fp32_adder #(
     end
 
     // ------------------------------------------------------------------
-    // Stage 10: classification, exponent difference and swap
+    // Stage 10: classification, alignment shift and swap
     // ------------------------------------------------------------------
 
     logic        first_nan;
@@ -106,53 +112,134 @@ module fp32_adder #(
 
     // A subnormal operand has exponent field 0 and counts as exponent 1.
     // The exponent difference depends on the exponents alone, so it is
-    // formed beside the magnitude comparison and not behind it.
+    // formed beside the magnitude comparison and not behind it. The
+    // subtraction takes the raw fields, and a zero field is handled beside
+    // it (the distance is then the other field minus 1), which keeps the
+    // zero tests off the borrow path. The alignment shift saturates at 31.
     logic        first_larger;
+    logic [7:0]  first_field;
+    logic [7:0]  second_field;
+    logic        first_zero;
+    logic        second_zero;
     logic [7:0]  first_exponent;
     logic [7:0]  second_exponent;
-    logic [8:0]  forward_difference;
-    logic [7:0]  backward_difference;
+    logic [7:0]  distance [2];
+    logic [1:0]  no_borrow;
     logic [7:0]  difference;
+    logic [7:0]  first_below;
+    logic [7:0]  second_below;
+    logic [4:0]  field_shift;
+    logic [4:0]  first_below_shift;
+    logic [4:0]  second_below_shift;
+    logic [4:0]  shift;
     logic [23:0] first_significand;
     logic [23:0] second_significand;
 
     assign first_larger        = greater_tree[5][0] | equal_tree[5][0];
-    assign first_exponent      = sum_9[30:23] | {7'd0, sum_9[30:23] == 8'd0};
-    assign second_exponent     = operand_9[30:23] | {7'd0, operand_9[30:23] == 8'd0};
-    assign forward_difference  = {1'b0, first_exponent} - {1'b0, second_exponent};
-    assign backward_difference = second_exponent - first_exponent;
-    assign difference          = forward_difference[8] ? backward_difference : forward_difference[7:0];
-    assign first_significand   = {sum_9[30:23] != 8'd0, sum_9[22:0]};
-    assign second_significand  = {operand_9[30:23] != 8'd0, operand_9[22:0]};
+    assign first_field         = sum_9[30:23];
+    assign second_field        = operand_9[30:23];
+    assign first_zero          = first_field == 8'd0;
+    assign second_zero         = second_field == 8'd0;
+    assign first_exponent      = first_field | {7'd0, first_zero};
+    assign second_exponent     = second_field | {7'd0, second_zero};
+    assign difference          = no_borrow[0] ? distance[0] : distance[1];
+    assign first_below         = first_field - 8'd1;
+    assign second_below        = second_field - 8'd1;
+    assign field_shift         = difference[7:5] != 3'd0 ? 5'd31 : difference[4:0];
+    assign first_below_shift   = first_below[7:5] != 3'd0 ? 5'd31 : first_below[4:0];
+    assign second_below_shift  = second_below[7:5] != 3'd0 ? 5'd31 : second_below[4:0];
+    assign first_significand   = {!first_zero, sum_9[22:0]};
+    assign second_significand  = {!second_zero, operand_9[22:0]};
+
+    // Both distances are carried ahead by a prefix tree. The operands come
+    // over long wires, and synthesis, which sees no wires, would ripple the
+    // subtractions, so the tree levels are kept.
+    for (genvar direction = 0; direction < 2; direction++) begin : distances
+        logic [7:0]            minuend;
+        logic [7:0]            subtrahend;
+        (* keep *) logic [7:0] generate_prefix [4];
+        (* keep *) logic [7:0] propagate_prefix [4];
+        logic [8:0]            carry;
+
+        assign minuend    = direction == 0 ? first_field : second_field;
+        assign subtrahend = direction == 0 ? second_field : first_field;
+
+        always_comb begin
+            generate_prefix[0]  = minuend & ~subtrahend;
+            propagate_prefix[0] = minuend ^ ~subtrahend;
+            for (int level = 1; level < 4; level++) begin
+                for (int bit_index = 0; bit_index < 8; bit_index++) begin
+                    if (bit_index >= (1 << (level - 1))) begin
+                        generate_prefix[level][bit_index]  = generate_prefix[level-1][bit_index]
+                                                           | (propagate_prefix[level-1][bit_index]
+                                                           & generate_prefix[level-1][bit_index - (1 << (level - 1))]);
+                        propagate_prefix[level][bit_index] = propagate_prefix[level-1][bit_index]
+                                                           & propagate_prefix[level-1][bit_index - (1 << (level - 1))];
+                    end else begin
+                        generate_prefix[level][bit_index]  = generate_prefix[level-1][bit_index];
+                        propagate_prefix[level][bit_index] = propagate_prefix[level-1][bit_index];
+                    end
+                end
+            end
+        end
+
+        // The carry into the subtraction is 1, so a group carries out when
+        // it generates or propagates
+        assign carry                = {generate_prefix[3] | propagate_prefix[3], 1'b1};
+        assign distance[direction]  = propagate_prefix[0] ^ carry[7:0];
+        assign no_borrow[direction] = carry[8];
+    end
+
+    // For a subtraction the smaller significand is stored inverted, which
+    // takes the inversion out of stage 11 at no cost here
+    logic        subtract;
+    logic [23:0] first_addend;
+    logic [23:0] second_addend;
+
+    assign subtract      = sum_9[31] ^ operand_9[31];
+    assign first_addend  = first_significand ^ {24{subtract}};
+    assign second_addend = second_significand ^ {24{subtract}};
+
+    always_comb begin
+        if (first_zero & second_zero) begin
+            shift = 5'd0;
+        end else if (first_zero) begin
+            shift = second_below_shift;
+        end else if (second_zero) begin
+            shift = first_below_shift;
+        end else begin
+            shift = field_shift;
+        end
+    end
 
     logic                 sign_10;
     logic                 subtract_10;
     logic [7:0]           exponent_10;
     logic [23:0]          larger_10;
     logic [23:0]          smaller_10;
-    logic [7:0]           difference_10;
+    logic [4:0]           shift_10;
     logic                 nan_10;
     logic                 infinite_10;
     logic [TAG_WIDTH-1:0] tag_10;
 
     always_ff @(posedge gated_clk) begin
-        if (rst) begin
+        if (adder_reset) begin
             sign_10       <= 1'b0;
             subtract_10   <= 1'b0;
             exponent_10   <= '0;
             larger_10     <= '0;
             smaller_10    <= '0;
-            difference_10 <= '0;
+            shift_10      <= '0;
             nan_10        <= 1'b0;
             infinite_10   <= 1'b0;
             tag_10        <= '0;
         end else begin
             sign_10       <= first_larger ? sum_9[31] : operand_9[31];
-            subtract_10   <= sum_9[31] ^ operand_9[31];
+            subtract_10   <= subtract;
             exponent_10   <= first_larger ? first_exponent : second_exponent;
             larger_10     <= first_larger ? first_significand : second_significand;
-            smaller_10    <= first_larger ? second_significand : first_significand;
-            difference_10 <= difference;
+            smaller_10    <= first_larger ? second_addend : first_addend;
+            shift_10      <= shift;
             nan_10        <= result_nan;
             infinite_10   <= result_infinite;
             tag_10        <= tag_9;
@@ -165,48 +252,72 @@ module fp32_adder #(
 
     // The smaller significand keeps guard and round bits, and every bit
     // shifted past them sets the sticky bit, which enters the sum as a
-    // bit of its own. That keeps the rounding exact for both signs.
-    logic [4:0]  shift;
-    logic [25:0] aligned;
+    // bit of its own. That keeps the rounding exact for both signs. For a
+    // subtraction smaller_10 is already inverted, so the shift fills with
+    // ones and the sticky bit looks for a lost zero.
+    logic [57:0] aligned_source;
+    logic [57:0] aligned_shifted;
     logic [23:0] lost_mask;
-    logic        sticky;
-    logic [26:0] larger_extended;
-    logic [26:0] smaller_extended;
+    logic        lost_any;
+    logic        lost_all;
+    logic [27:0] larger_extended;
+    logic [27:0] smaller_extended;
     logic [27:0] result;
 
-    assign shift            = difference_10[7:5] != 3'd0 ? 5'd31 : difference_10[4:0];
-    assign aligned          = {smaller_10, 2'b00} >> shift;
-    assign lost_mask        = shift > 5'd2 ? ~(24'hFFFFFF << (shift - 5'd2)) : 24'd0;
-    assign sticky           = |(smaller_10 & lost_mask);
-    assign larger_extended  = {larger_10, 3'b000};
-    assign smaller_extended = {aligned, sticky};
-    assign result           = 28'(larger_extended) + (28'(smaller_extended) ^ {28{subtract_10}}) + 28'(subtract_10);
+    assign aligned_source   = {{32{subtract_10}}, smaller_10, {2{subtract_10}}};
+    assign aligned_shifted  = aligned_source >> shift_10;
+    assign lost_mask        = shift_10 > 5'd2 ? ~(24'hFFFFFF << (shift_10 - 5'd2)) : 24'd0;
+    assign lost_any         = |(smaller_10 & lost_mask);
+    assign lost_all         = &(smaller_10 | ~lost_mask);
+    assign larger_extended  = {1'b0, larger_10, 3'b000};
+    assign smaller_extended = {subtract_10, aligned_shifted[25:0], subtract_10 ? lost_all : lost_any};
+    assign result           = larger_extended + smaller_extended + 28'(subtract_10);
+
+    // The exponent tests of stage 12 compare the leading-zero count with
+    // limits taken from the larger exponent here, and not its difference
+    // with that exponent, which would wait for the count. A result with
+    // leading_zeros >= exponent_10 + 1 is flushed, and one with exponent
+    // field 255 or over overflows. Field 254 overflows if rounding carries
+    // out of the fraction.
+    logic [8:0] exponent_next;
+    logic [5:0] flush_limit;
+    logic [2:0] exponent_top;
+
+    assign exponent_next = 9'(exponent_10) + 9'd1;
+    assign flush_limit   = exponent_next > 9'd63 ? 6'd63 : exponent_next[5:0];
+    assign exponent_top  = {exponent_10 == 8'd255, exponent_10 == 8'd254, exponent_10 == 8'd253};
 
     logic                 sign_11;
     logic                 subtract_11;
-    logic [7:0]           exponent_11;
+    logic [7:0]           exponent_next_11;
+    logic [5:0]           flush_limit_11;
+    logic [2:0]           exponent_top_11;
     logic [27:0]          result_11;
     logic                 nan_11;
     logic                 infinite_11;
     logic [TAG_WIDTH-1:0] tag_11;
 
     always_ff @(posedge gated_clk) begin
-        if (rst) begin
-            sign_11     <= 1'b0;
-            subtract_11 <= 1'b0;
-            exponent_11 <= '0;
-            result_11   <= '0;
-            nan_11      <= 1'b0;
-            infinite_11 <= 1'b0;
-            tag_11      <= '0;
+        if (adder_reset) begin
+            sign_11          <= 1'b0;
+            subtract_11      <= 1'b0;
+            exponent_next_11 <= '0;
+            flush_limit_11   <= '0;
+            exponent_top_11  <= '0;
+            result_11        <= '0;
+            nan_11           <= 1'b0;
+            infinite_11      <= 1'b0;
+            tag_11           <= '0;
         end else begin
-            sign_11     <= sign_10;
-            subtract_11 <= subtract_10;
-            exponent_11 <= exponent_10;
-            result_11   <= result;
-            nan_11      <= nan_10;
-            infinite_11 <= infinite_10;
-            tag_11      <= tag_10;
+            sign_11          <= sign_10;
+            subtract_11      <= subtract_10;
+            exponent_next_11 <= exponent_next[7:0];
+            flush_limit_11   <= flush_limit;
+            exponent_top_11  <= exponent_top;
+            result_11        <= result;
+            nan_11           <= nan_10;
+            infinite_11      <= infinite_10;
+            tag_11           <= tag_10;
         end
     end
 
@@ -216,14 +327,18 @@ module fp32_adder #(
 
     // result_11 holds the sum as 1 carry bit, 24 significand bits, guard,
     // round and sticky, so a leading one at bit 27 needs no left shift.
-    logic [4:0]  leading_zeros;
-    logic [27:0] normalized;
-    logic [9:0]  exponent_normalized;
-    logic        round_up;
-    logic [30:0] rounded;
-    logic        result_zero;
-    logic        result_flushed;
-    logic        result_overflow;
+    logic [4:0]             leading_zeros;
+    logic [27:0]            normalized;
+    logic [7:0]             exponent_normalized;
+    logic                   round_up;
+    logic [30:0]            rounding_value;
+    (* keep *) logic [30:0] ones_prefix [6];
+    logic [30:0]            rounding_carry;
+    logic                   round_carry;
+    logic [30:0]            rounded;
+    logic                   result_zero;
+    logic                   result_flushed;
+    logic                   result_overflow;
 
     always_comb begin
         leading_zeros = 5'd28;
@@ -235,15 +350,39 @@ module fp32_adder #(
     end
 
     assign normalized          = result_11 << leading_zeros;
-    assign exponent_normalized = 10'(exponent_11) + 10'd1 - 10'(leading_zeros);
+    assign exponent_normalized = exponent_next_11 - 8'(leading_zeros);
     assign round_up            = normalized[3] & (|normalized[2:0] | normalized[4]);
-    assign rounded             = {exponent_normalized[7:0], normalized[26:4]} + 31'(round_up);
+    assign rounding_value      = {exponent_normalized, normalized[26:4]};
+
+    // The increment is a prefix AND, as in the column's stage 8, kept so
+    // that synthesis does not fold it into a chain
+    always_comb begin
+        ones_prefix[0] = rounding_value;
+        for (int level = 1; level <= 5; level++) begin
+            for (int bit_index = 0; bit_index < 31; bit_index++) begin
+                if (bit_index >= (1 << (level - 1))) begin
+                    ones_prefix[level][bit_index] = ones_prefix[level-1][bit_index]
+                                                  & ones_prefix[level-1][bit_index - (1 << (level - 1))];
+                end else begin
+                    ones_prefix[level][bit_index] = ones_prefix[level-1][bit_index];
+                end
+            end
+        end
+    end
+
+    assign rounding_carry      = {ones_prefix[5][29:0], 1'b1} & {31{round_up}};
+    assign rounded             = rounding_value ^ rounding_carry;
+    assign round_carry         = rounding_carry[23];
     assign result_zero         = result_11 == '0;
 
     // The exact sum of two FP32 numbers is a multiple of 2^-149, so one
     // below 2^-126 is an exact subnormal and no rounding can lift it.
-    assign result_flushed      = $signed(exponent_normalized) <= 0;
-    assign result_overflow     = $signed(exponent_normalized) >= 255 || rounded[30:23] == 8'hFF;
+    assign result_flushed      = 6'(leading_zeros) >= flush_limit_11;
+    assign result_overflow     = (exponent_top_11[2] & (leading_zeros <= 5'd1))
+                               | (exponent_top_11[1] & (leading_zeros == 5'd0))
+                               | (round_carry & ((exponent_top_11[2] & (leading_zeros == 5'd2))
+                                               | (exponent_top_11[1] & (leading_zeros == 5'd1))
+                                               | (exponent_top_11[0] & (leading_zeros == 5'd0))));
 
     logic [31:0] sum_result;
 
@@ -264,7 +403,7 @@ module fp32_adder #(
     end
 
     always_ff @(posedge gated_clk) begin
-        if (rst) begin
+        if (adder_reset) begin
             sum_12 <= '0;
             tag_12 <= '0;
         end else begin

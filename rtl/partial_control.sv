@@ -202,9 +202,14 @@ module partial_control #(
         .e4m3_out  (requant_code)
     );
 
-    always_ff @(posedge clk) begin
-        if (requant_valid) begin
-            collect[8*collect_index +: 8] <= requant_code;
+    // Codes are written by constant slices. A variable part-select write
+    // becomes a select at a negative offset in the flattened netlist, and
+    // the simulator reads that select without its shift.
+    for (genvar code = 0; code < 16; code++) begin : collect_codes
+        always_ff @(posedge clk) begin
+            if (requant_valid & (collect_index == 4'(code))) begin
+                collect[8*code +: 8] <= requant_code;
+            end
         end
     end
 
@@ -410,8 +415,11 @@ module partial_control #(
             restore_9[{return_word, 1'b0}] <= store_rdata[31:0];
             restore_9[{return_word, 1'b1}] <= store_rdata[63:32];
         end
-        if (return_preload) begin
-            intermediate_next[64*return_word[0] +: 64] <= store_rdata;
+        if (return_preload & !return_word[0]) begin
+            intermediate_next[63:0] <= store_rdata;
+        end
+        if (return_preload & return_word[0]) begin
+            intermediate_next[127:64] <= store_rdata;
         end
         if (intermediate_swap) begin
             intermediate_current <= intermediate_next;

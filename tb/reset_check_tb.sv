@@ -268,19 +268,25 @@ bind clock_gate reset_check_gate reset_check_gate_probe ();
     `SCALAR(dot_column.valid_6) \
     `SCALAR(dot_column.valid_7) \
     `SCALAR(dot_column.valid_8) \
-    `SCALAR(dot_column.weight_2) \
-    `SCALAR(dot_column.operand_2) \
+    `ARRAY(dot_column.weight_2) \
+    `ARRAY(dot_column.operand_2) \
+    `ARRAY(dot_column.exponent_2) \
+    `SCALAR(dot_column.nan_2) \
     `SCALAR(dot_column.sign_3) \
     `ARRAY(dot_column.exponent_3) \
     `ARRAY(dot_column.product_3) \
     `ARRAY(dot_column.quad_maximum_3) \
+    `SCALAR(dot_column.negative_count_3) \
     `SCALAR(dot_column.nan_3) \
     `SCALAR(dot_column.exponent_max_4) \
     `ARRAY(dot_column.shift_4) \
     `SCALAR(dot_column.sign_4) \
     `ARRAY(dot_column.product_4) \
+    `SCALAR(dot_column.negative_count_4) \
     `SCALAR(dot_column.nan_4) \
-    `ARRAY(dot_column.aligned_5) \
+    `ARRAY(dot_column.level_sum_5) \
+    `ARRAY(dot_column.level_carry_5) \
+    `SCALAR(dot_column.aligned_5) \
     `SCALAR(dot_column.correction_low_5) \
     `SCALAR(dot_column.correction_high_5) \
     `SCALAR(dot_column.correction_fill_5) \
@@ -311,13 +317,15 @@ bind clock_gate reset_check_gate reset_check_gate_probe ();
     `SCALAR(fp32_adder.exponent_10) \
     `SCALAR(fp32_adder.larger_10) \
     `SCALAR(fp32_adder.smaller_10) \
-    `SCALAR(fp32_adder.difference_10) \
+    `SCALAR(fp32_adder.shift_10) \
     `SCALAR(fp32_adder.nan_10) \
     `SCALAR(fp32_adder.infinite_10) \
     `SCALAR(fp32_adder.tag_10) \
     `SCALAR(fp32_adder.sign_11) \
     `SCALAR(fp32_adder.subtract_11) \
-    `SCALAR(fp32_adder.exponent_11) \
+    `SCALAR(fp32_adder.exponent_next_11) \
+    `SCALAR(fp32_adder.flush_limit_11) \
+    `SCALAR(fp32_adder.exponent_top_11) \
     `SCALAR(fp32_adder.result_11) \
     `SCALAR(fp32_adder.nan_11) \
     `SCALAR(fp32_adder.infinite_11) \
