@@ -72,6 +72,33 @@ export PRE_RESIZE_TCL         = $(FLOW_DIR)/global_place_report.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_check.tcl
 
 # ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# Placement is timed at SS alone. The later stages are run with
+# CORNERS = slow fast, so that setup is repaired at SS and hold at both.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export PRE_CTS_TCL  = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# Timing is repaired in post_cts.tcl, once the SRAM clocks are on the
+# tree and the constraints are read again
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Port registers must lie within 30 ps of the mean arrival, and the
+# tree builder spends skew on timing unless it is bounded. LVT buffers
+# keep the insertion delay, and so the derated part of it, short.
+export CTS_ARGS = -max_skew 20 \
+  -buf_list "BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L"
+
+# Hold is repaired 10 ps past the limit, since timing the block flat in
+# a top reads its hold a few ps worse than alone
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
 
@@ -79,3 +106,13 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_check.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/fill.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
+
+# ----------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -9,3 +9,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # stops the drop analysis. Values follow the extraction rules (kohm/um).
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The platform prices clock wires at about 51 ohm/um, where the M5 that
+# they are routed on has 19
+set_wire_rc -clock -layer M5
