@@ -7,13 +7,34 @@ SHELL := /bin/bash
 
 .DEFAULT_GOAL := synth
 
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes, not their
+# dates, so a fresh checkout over a kept build folder rebuilds nothing.
+# Each stamp holds the checksums of one stage's inputs and is rewritten
+# only when they differ.
+STAMP_synth = design.json $(DESIGN_FILES) constraints/func.sdc tools/synth.tcl tools/synthesis.mk COLUMNS=$(COLUMNS)
+
+build/stamps/%.md5: FORCE
+	@mkdir -p $(@D)
+	@for item in $(STAMP_$*); do \
+	  if [ -f "$$item" ]; then md5sum "$$item"; else echo "$$item"; fi; \
+	done > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 include tools/synthesis.mk
 include tools/simulation.mk
 include tools/equivalence.mk
 include tools/layout.mk
+include tools/checks.mk
 
 SIGNOFF_CONFIG ?= signoff/padauk_lora.toml
-SIGNOFF_CHECKS ?= lock,design,bench
+SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES  ?= 4
 PLACED_DEF     ?= build/place/padauk_lora.place.def
 
@@ -50,7 +71,7 @@ early-synth: $(SYNTH_NETLIST)
 # ----------------------------------------------------------------------
 
 # Each stage is its own make call, so that later stages see the files of earlier ones
-CI_STAGES := model-tests unit synth place floorplan-check equiv signoff-ci early
+CI_STAGES := model-tests unit bench-two-columns reset-check synth place floorplan-check scan-shift equiv signoff-ci early
 
 .PHONY: ci test
 ci:
