@@ -1,17 +1,31 @@
 # ======================================================================
 # layout.mk
-# Floorplan and placement stages run with laypnr
+# Layout stages from floorplan to GDS run with laypnr
 # ======================================================================
 
 LAYOUT_NETLIST ?= build/synth/padauk_lora.v
 LAYOUT_SDC     ?= constraints/func.sdc
 LAYOUT_DIR     ?= build/place
+LAYOUT_TOP      = padauk_lora
 LAYOUT_THREADS  = 8
 FLOW_HOME      ?= /opt/orfs/flow
 LAYPNR         ?= /usr/local/bin/laypnr
+LAYOUT_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-LAYOUT_SOURCES  = flow/config.mk $(wildcard flow/*.tcl)
-LAYOUT_DEF      = $(LAYOUT_DIR)/padauk_lora.place.def
+# The hand-off folders stand beside the stage folder: build/final and
+# build/views for build/place, and inside any other stage folder
+FINAL_DIR      ?= $(LAYOUT_DIR:%/place=%)/final
+VIEWS_DIR      ?= $(LAYOUT_DIR:%/place=%)/views
+
+PLACE_SOURCES   = flow/config.mk flow/layer_rc.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+                  flow/pdn.tcl flow/pins.tcl flow/scan_stitch.tcl flow/global_place_report.tcl \
+                  flow/place_check.tcl
+CTS_SOURCES     = flow/cts.tcl flow/post_cts.tcl flow/clock_report.tcl
+GRT_SOURCES     = flow/global_route.tcl flow/clock_report.tcl
+ROUTE_SOURCES   = flow/fill.tcl flow/detail_route.tcl
+FINAL_SOURCES   = flow/final_report.tcl flow/clock_report.tcl
+
+LAYOUT_DEF      = $(LAYOUT_DIR)/$(LAYOUT_TOP).place.def
 
 # The stock flow runs every stage in laypnr. Synthesis is done already,
 # so the netlist and constraints stand in for its first results, and
@@ -29,17 +43,36 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(LAYOUT_THREADS)
 
+# From the clock tree on, laypnr repairs SS and FF together. The
+# platform sets its own list of barred cells, so the list is given here
+# whole, with DFFHQx4 added, which has no scan twin.
+LAYOUT_CORNERS  = slow fast
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+LAYOUT_LATE = $(LAYOUT_FLOW) \
+  CORNERS="$(LAYOUT_CORNERS)" \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
 # ======================================================================
 # Stages
 # ======================================================================
 
-.PHONY: floorplan place place-picture
+.PHONY: floorplan place cts grt route final views place-picture route-picture
 
 floorplan: $(LAYOUT_DIR)/2_floorplan.odb
 
 place: $(LAYOUT_DIR)/3_place.odb
 
-$(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SOURCES)
+cts: $(LAYOUT_DIR)/4_cts.odb
+
+grt: $(LAYOUT_DIR)/5_1_grt.odb
+
+route: $(LAYOUT_DIR)/5_route.odb
+
+final: $(FINAL_DIR)/$(LAYOUT_TOP).def
+
+views: $(VIEWS_DIR)/$(LAYOUT_TOP).lef
+
+$(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(PLACE_SOURCES)
 	rm -rf $(LAYOUT_DIR)
 	mkdir -p $(LAYOUT_DIR)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_DIR)/1_2_yosys.v
@@ -53,13 +86,76 @@ $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_floorplan.odb
 	$(LAYOUT_FLOW) do-place
 	cat $(LAYOUT_DIR)/reports/3_place_checks.rpt
 
+# The tree, the SRAM clock branch and the repair behind them
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb $(CTS_SOURCES)
+	rm -f $@ $(LAYOUT_DIR)/4_*.odb
+	$(LAYOUT_LATE) do-cts
+	cat $(LAYOUT_DIR)/reports/4_cts_slack.rpt $(LAYOUT_DIR)/reports/4_cts_clock_arrival.rpt
+
+# Global routing stops the run where tracks run short, before the
+# detailed router starts
+$(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_DIR)/4_cts.odb $(GRT_SOURCES)
+	rm -f $@
+	$(LAYOUT_LATE) do-5_1_grt
+	cat $(LAYOUT_DIR)/reports/5_1_grt_slack.rpt
+
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_1_grt.odb $(ROUTE_SOURCES)
+	rm -f $@ $(LAYOUT_DIR)/5_2_route.odb $(LAYOUT_DIR)/5_3_fillcell.odb
+	$(LAYOUT_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cat $(LAYOUT_DIR)/reports/5_2_route_check.rpt
+
+# The final report extracts the routed block, and the GDS is merged
+# with the cells' layouts. The DEF goes last, since it stands for the
+# whole stage.
+$(FINAL_DIR)/$(LAYOUT_TOP).def: $(LAYOUT_DIR)/5_route.odb $(FINAL_SOURCES)
+	rm -f $(LAYOUT_DIR)/6_* $(FINAL_DIR)/*
+	$(LAYOUT_LATE) do-finish
+	$(LAYOUT_LATE) do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(LAYOUT_DIR)/6_final.gds  $(FINAL_DIR)/$(LAYOUT_TOP).gds
+	cp $(LAYOUT_DIR)/6_final.v    $(FINAL_DIR)/$(LAYOUT_TOP).v
+	cp $(LAYOUT_DIR)/6_final.spef $(FINAL_DIR)/$(LAYOUT_TOP).spef
+	cp $(LAYOUT_DIR)/6_final.def  $@
+	cat $(LAYOUT_DIR)/reports/6_final_slack.rpt
+
 # ======================================================================
-# Picture
+# Hand-off views
 # ======================================================================
 
-place-picture: $(LAYOUT_DIR)/padauk_lora.place.png
+# A session reads one corner's libraries alone, since with both loaded
+# the fast model takes the slow clock-to-output. The SDC loses its
+# driving cells, which name the slow library.
+VIEWS_FLOW = $(LAYOUT_FLOW) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+  VIEWS_SDC=$(abspath $(VIEWS_DIR))/$(LAYOUT_TOP).sdc \
+  RUN_SCRIPT=$(abspath flow/views.tcl)
 
-$(LAYOUT_DIR)/padauk_lora.place.png: $(LAYOUT_DIR)/3_place.odb scripts/layout_picture.tcl
-	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_PNG=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+$(VIEWS_DIR)/$(LAYOUT_TOP).lef: $(FINAL_DIR)/$(LAYOUT_TOP).def flow/views.tcl
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $(LAYOUT_DIR)/6_views.sdc > $(VIEWS_DIR)/$(LAYOUT_TOP).sdc
+	for corner in $(LAYOUT_CORNERS); do \
+	  $(VIEWS_FLOW) CORNERS=$$corner RUN_LOG_NAME_STEM=7_views_$$corner run || exit 1; \
+	  test -s $(VIEWS_DIR)/$(LAYOUT_TOP)_$$corner.lib || exit 1; \
+	done
+	cp $(FINAL_DIR)/$(LAYOUT_TOP).gds $(FINAL_DIR)/$(LAYOUT_TOP).v $(FINAL_DIR)/$(LAYOUT_TOP).spef $(VIEWS_DIR)
+	test -s $@
+
+# ======================================================================
+# Pictures
+# ======================================================================
+
+place-picture: $(LAYOUT_DIR)/$(LAYOUT_TOP).place.png
+
+$(LAYOUT_DIR)/$(LAYOUT_TOP).place.png: $(LAYOUT_DIR)/3_place.odb scripts/layout_picture.tcl
+	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_PNG=$@ PLATFORM_DIR=$(LAYOUT_PLATFORM) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl \
 	  > $(LAYOUT_DIR)/logs/picture.log 2>&1
+
+route-picture: $(FINAL_DIR)/$(LAYOUT_TOP).png
+
+$(FINAL_DIR)/$(LAYOUT_TOP).png: $(FINAL_DIR)/$(LAYOUT_TOP).def flow/route_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ PLATFORM_DIR=$(LAYOUT_PLATFORM) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/route_picture.tcl \
+	  > $(LAYOUT_DIR)/logs/route_picture.log 2>&1

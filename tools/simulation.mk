@@ -35,3 +35,34 @@ unit: $(UNIT_CELLS)
 	  fi; \
 	done; \
 	exit $$failed
+
+# ----------------------------------------------------------------------
+# Two-column build of the top-level testbench
+# ----------------------------------------------------------------------
+
+BENCH_RUNS     := $(shell python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | tr ' ' ',')
+BENCH_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_TOP      := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+TWO_COLUMN_DIR := build/bench-two-columns
+
+# The sign-off bench may not override parameters, so the two-column build
+# sets the top's default by a define, and every run expects latency 14
+.PHONY: bench-two-columns
+bench-two-columns:
+	rm -rf $(TWO_COLUMN_DIR)
+	mkdir -p $(TWO_COLUMN_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  +define+PADAUK_LORA_COLUMNS=2 --top-module $(BENCH_TOP) -Itb -j 4 \
+	  --Mdir $(TWO_COLUMN_DIR)/obj -o bench $(DESIGN_FILES) tb/cells/ICGx1_ASAP7_75t_L.sv $(BENCH_FILES) \
+	  > $(TWO_COLUMN_DIR)/build.log 2>&1 || { tail -n 20 $(TWO_COLUMN_DIR)/build.log; exit 1; }
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(TWO_COLUMN_DIR)/$$run.log; \
+	  $(TWO_COLUMN_DIR)/obj/bench $$(echo $$run | tr ',' ' ') +columns=2 +period_ns=0.8333 > $$log 2>&1; \
+	  if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "pass  $$run (two columns)"; \
+	  else \
+	    echo "FAIL  $$run (two columns, log in $$log)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed

@@ -23,7 +23,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN*
 # Netlist
 # ----------------------------------------------------------------------
 
-$(SYNTH_NETLIST): design.json $(DESIGN_FILES) constraints/func.sdc tools/synth.tcl tools/synthesis.mk
+$(SYNTH_NETLIST): build/stamps/synth.md5
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	PLATFORM_DIR='$(PLATFORM_DIR)' \
