@@ -343,4 +343,14 @@ module ahb_registers (
     endcase
   end
 
+  // holding registers
+  // Data that one domain captures from the other's holding register must
+  // have stood still since the capturing domain's previous edge, also
+  // through a reset of the sending domain.
+  assert property (@(posedge clk) !rst & crossing_active & config_request_compute & !config_acknowledge
+                   |-> $stable(config_hold));
+
+  assert property (@(posedge hclk) !hrst & snapshot_wait & snapshot_request & snapshot_acknowledge_fabric
+                   |-> $stable({token_hold, segment_hold, stall_hold, error_hold, active_hold}));
+
 endmodule
