@@ -51,7 +51,7 @@ TWO_COLUMN_DIR := build/bench-two-columns
 bench-two-columns:
 	rm -rf $(TWO_COLUMN_DIR)
 	mkdir -p $(TWO_COLUMN_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  +define+PADAUK_LORA_COLUMNS=2 --top-module $(BENCH_TOP) -Itb -j 4 \
 	  --Mdir $(TWO_COLUMN_DIR)/obj -o bench $(DESIGN_FILES) tb/cells/ICGx1_ASAP7_75t_L.sv $(BENCH_FILES) \
 	  > $(TWO_COLUMN_DIR)/build.log 2>&1 || { tail -n 20 $(TWO_COLUMN_DIR)/build.log; exit 1; }
