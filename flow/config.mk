@@ -37,8 +37,10 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 # ----------------------------------------------------------------------
 
 # Standard-cell area with scan flops and the clock tree, taps and fill
-# aside (um2). The outline is sized from it, not from the netlist.
-export CELL_AREA_ESTIMATE ?= 10000
+# aside (um2). The outline is sized from it, not from the netlist. The
+# value is that of the first routed design (run 05), and the outline
+# stands fixed from it.
+export CELL_AREA_ESTIMATE ?= 9862
 
 # Cells and macros over the core, at a 2:1 outline. Margins are bottom,
 # top, left and right (um).
