@@ -58,6 +58,23 @@ floorplan-check:
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff-ci
 
+# The whole sign-off, from a clean build to GDS. The project's own checks
+# run after the command, also when it fails, and every result is listed.
+SIGNOFF_FULL_CORES ?= 8
+SIGNOFF_RECORD     ?=
+OWN_CHECKS         := scan-shift reset-check utilization slvt-share stage-slack
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_RECORD) --out build/signoff || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "==== $$check"; \
+	  $(MAKE) --no-print-directory $$check CHECK_NETLIST=build/final/$(DESIGN_TOP).v || { echo "==== $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
 .PHONY: early
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out build/signoff-early
