@@ -1,0 +1,95 @@
+.. ======================================================================
+.. README.rst
+.. Table of the padauk_lora runs
+.. ======================================================================
+
+==========
+Runs
+==========
+
+Each run that decided something has a record in this folder. The table
+gives the furthest stage that each run reached and its figures there.
+Slack is the compute clock's at SS unless the stage is sign-off, where it
+is the worst of all corners. Overflow counts global-route edges short of
+tracks, and DRC counts the violations that sign-off judges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 18 9 9 9 10 7 18
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - 01
+     - ``c4143a3``
+     - synthesis
+     - -3 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 52,235 cells
+   * - 02
+     - ``c4143a3``
+     - detailed placement, trial global route
+     - -34.9
+     - -0.14
+     - n/a
+     - 0 (3 edges over adjusted capacity)
+     - n/a
+     - 8,867 um2, 49.3%
+   * - 03
+     - ``997c783``
+     - detailed placement
+     - +20.3
+     - 0.00
+     - n/a
+     - n/a
+     - n/a
+     - 57,340 cells
+   * - 04
+     - ``997c783``
+     - mutant check only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 05
+     - ``c69e04f``
+     - GDS, whole sign-off
+     - +9.5
+     - 0.00
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 9,862 um2, 51.4%
+   * - 06
+     - ``a6d8049``
+     - GDS, IR drop only
+     - +26.2 (flow)
+     - 0.00
+     - +8.0 (FF, flow)
+     - 0
+     - n/a
+     - n/a
+
+The records are listed below.
+
+====================================  ==========================================
+Record                                Decision
+====================================  ==========================================
+``01_first_synthesis.rst``            ``COLUMNS`` = 4, SLVT barred
+``02_first_placement.rst``            worst paths taken back into the RTL
+``03_timing_rework.rst``              column, adder and port path changes
+``04_mutant_false_failure.rst``       constant-slice writes, in-range reads
+``05_first_routed_pass.rst``          denser straps, stage balance in the RTL
+``06_power_grid.rst``                 M5 and M6 straps at 5.4 um, M7 at 10.8
+====================================  ==========================================
