@@ -99,8 +99,8 @@ The findings are listed in the following table.
      - serious
      - Utilization is measured on the first fully routed design with scan
        and the clock tree, and the outline is fixed from that.
-     - utilization script
-     - open
+     - utilization script on the routed design
+     - closed, 51.4% in run 05, outline fixed from it
    * - DR-8
      - An SRAM clock advance of 50 ps set at SS is about 30 ps at FF, and a
        write-data register beside the partial store misses the derated SRAM
@@ -108,8 +108,8 @@ The findings are listed in the following table.
      - serious
      - The advance is set for hold at FF (about 50 ps there, 80 ps at SS),
        and remaining hold cells sit beside the launching registers.
-     - sign-off timing (FF hold at SRAM inputs)
-     - open
+     - sign-off timing, and the final report of SRAM input hold at FF
+     - closed, worst SRAM input hold +31.7 ps at FF (run 05)
    * - DR-9
      - ``base_ready``, registered in the east band about 250 um from its
        pin, cannot meet the 540 ps output budget.
@@ -120,7 +120,7 @@ The findings are listed in the following table.
        registers must stay within 30 ps of it.
      - sign-off timing (SS setup on ``res_*`` and ``base_ready``, clocks at
        port registers)
-     - open
+     - closed, output setup +56.5 ps and port skew 10.4 ps (run 05)
    * - DR-10
      - Tile changes cost two or three cycles each, about 20 in a two-token
        segment, and were not budgeted.
@@ -128,7 +128,7 @@ The findings are listed in the following table.
      - Budgeted within the 2% throughput allowance (specification,
        section 7).
      - +test=workload
-     - open
+     - closed, 2,057 cycles per token against 2,089 (run 05)
    * - DR-11
      - The exponent that places the window was unclear for subnormal
        inputs.
@@ -143,15 +143,16 @@ The findings are listed in the following table.
      - lesser
      - The add takes three stages, which the four-cycle rotation allows.
      - stage-slack report, sign-off timing
-     - open
+     - open, timing met with stage 11 at +13.4 ps, stage balance missed
+       (run 05)
    * - DR-13
      - The flop count, the chain lengths and the size of ``base_pipeline``
        were understated.
      - lesser
      - Corrected to about 12,400 flops and chains of about 1,080
        (specification, sections 11 and 12).
-     - floorplan check, synthesis figures in the runs table
-     - open
+     - floorplan check, scan shift, synthesis figures in the runs table
+     - closed, 12,120 registers and chains of 1,095 flops (run 05)
    * - DR-14
      - In a one-token segment with several slices every pass follows one of
        the same token. The swap bank then loads a stale partial while the
