@@ -148,14 +148,16 @@ subnormal results flushed, and h is stored as E4M3 after a power-of-two
 scale.
 
 The column maps the definition onto its stages as follows. Stage 3 forms
-each product's sign, exponent sum and 8-bit significand. Stage 4 finds the
-largest exponent of the non-zero products and each lane's shift from it.
-Stage 5 shifts each magnitude into the window, truncates it at bit 0 and
-only then applies the sign, with the sign and carry bits above bit 31. The
-exact sum of sixteen such values needs 37 bits with its sign. Stages 6 to 9
-add them and round the sum to FP32. A NaN operand is carried as a flag
-beside the datapath. The requantizer scales h by 2 to the power of the
-descriptor's scale plus SCALE_BIAS, rounds to E4M3 and saturates at 448.
+each product's sign, exponent sum and 8-bit significand, and inverts the
+significand of a negative product. Stage 4 finds the largest exponent of
+the non-zero products and each lane's shift from it. Stage 5 shifts each
+significand into the window, filling with its sign, and truncates it at
+bit 0. The result equals the truncated magnitude with the sign applied,
+and the sign and carry bits lie above bit 31. The exact sum of sixteen
+such values needs 37 bits with its sign. Stages 5 to 9 add them and round
+the sum to FP32. A NaN operand is carried as a flag beside the datapath.
+The requantizer scales h by 2 to the power of the descriptor's scale plus
+SCALE_BIAS, rounds to E4M3 and saturates at 448.
 
 5 Pipeline and latency
 ======================
@@ -173,7 +175,7 @@ Stage  Register group                                         Place
        E4M3 decode
 3      Products: sign, exponent, 8-bit significand            column
 4      Largest exponent (duplicated) and each lane's shift    column
-5      Aligned two's-complement products                      column
+5      Aligned products after two carry-save levels           column
 6      Carry-save sum                                         column
 7      Carry-propagate sum                                    column
 8      Leading-zero count and normalization                   column

@@ -180,18 +180,18 @@ module dot_column #(
     // Stage 3: products and the first exponent levels
     // ------------------------------------------------------------------
 
+    // A negative product is inverted here, off the window path of stage 5
     logic [15:0] sign_product;
     logic [7:0]  significand_product [16];
 
     always_comb begin
         for (int lane = 0; lane < 16; lane++) begin
             sign_product[lane]        = weight_2[lane][4] ^ operand_2[lane][9];
-            significand_product[lane] = weight_2[lane][3:0] * operand_2[lane][8:5];
+            significand_product[lane] = (weight_2[lane][3:0] * operand_2[lane][8:5]) ^ {8{sign_product[lane]}};
         end
     end
 
-    // Negative products are inverted in stage 5, and the count of them
-    // sets the correction row there
+    // The count of negative products sets the correction row of stage 5
     logic [4:0] negative_count;
 
     always_comb begin
@@ -319,24 +319,24 @@ module dot_column #(
     end
 
     // ------------------------------------------------------------------
-    // Stage 5: window alignment and first carry-save level
+    // Stage 5: window alignment and two carry-save levels
     // ------------------------------------------------------------------
 
     // The largest-exponent significand sits at window bits 31:24, and bits
-    // shifted below bit 0 are dropped before the sign is applied. Negative
-    // magnitudes are only inverted here, and their +1 goes into the
-    // correction row.
-    logic [31:0] window_unshifted [16];
-    logic [31:0] window_magnitude [16];
+    // shifted below bit 0 are dropped. The product of a negative lane comes
+    // inverted, so the bits around it are filled with its sign, and its +1
+    // goes into the correction row.
+    logic [63:0] window_unshifted [16];
+    logic [63:0] window_shifted [16];
     logic [31:0] window_value [16];
 
     // The unshifted word is a variable of its own, because Verilator 5.046
-    // shifts {product_4[lane], 24'd0} arithmetically inside this loop.
+    // shifts a concatenation arithmetically inside this loop.
     always_comb begin
         for (int lane = 0; lane < 16; lane++) begin
-            window_unshifted[lane] = {product_4[lane], 24'd0};
-            window_magnitude[lane] = window_unshifted[lane] >> shift_4[lane];
-            window_value[lane]     = window_magnitude[lane] ^ {32{sign_4[lane]}};
+            window_unshifted[lane] = {{32{sign_4[lane]}}, product_4[lane], {24{sign_4[lane]}}};
+            window_shifted[lane]   = window_unshifted[lane] >> shift_4[lane];
+            window_value[lane]     = window_shifted[lane][31:0];
         end
     end
 
@@ -351,21 +351,38 @@ module dot_column #(
     assign correction_low  = negative_count_4 - 5'd1;
     assign correction_high = 5'd0 - negative_count_4 - 5'(correction_fill);
 
-    // Lanes 0 to 14 pass one 3:2 level here, lane 15 waits for stage 6
-    logic [31:0] level_sum [5];
-    logic [31:0] level_carry [5];
+    // Lanes 0 to 14 pass a 3:2 level, and nine of its ten rows pass a
+    // second one. The carry of lanes 12 to 14, lane 15 and the correction
+    // row wait for stage 6.
+    logic [31:0] lane_sum [5];
+    logic [31:0] lane_carry [5];
+    logic [32:0] lane_rows [9];
+    logic [32:0] level_sum [3];
+    logic [32:0] level_carry [3];
 
     always_comb begin
         for (int group = 0; group < 5; group++) begin
-            level_sum[group]   = window_value[3*group] ^ window_value[3*group+1] ^ window_value[3*group+2];
-            level_carry[group] = (window_value[3*group] & window_value[3*group+1])
-                               | (window_value[3*group] & window_value[3*group+2])
-                               | (window_value[3*group+1] & window_value[3*group+2]);
+            lane_sum[group]   = window_value[3*group] ^ window_value[3*group+1] ^ window_value[3*group+2];
+            lane_carry[group] = (window_value[3*group] & window_value[3*group+1])
+                              | (window_value[3*group] & window_value[3*group+2])
+                              | (window_value[3*group+1] & window_value[3*group+2]);
+        end
+        for (int group = 0; group < 4; group++) begin
+            lane_rows[2*group]   = 33'(lane_sum[group]);
+            lane_rows[2*group+1] = {lane_carry[group], 1'b0};
+        end
+        lane_rows[8] = 33'(lane_sum[4]);
+        for (int group = 0; group < 3; group++) begin
+            level_sum[group]   = lane_rows[3*group] ^ lane_rows[3*group+1] ^ lane_rows[3*group+2];
+            level_carry[group] = (lane_rows[3*group] & lane_rows[3*group+1])
+                               | (lane_rows[3*group] & lane_rows[3*group+2])
+                               | (lane_rows[3*group+1] & lane_rows[3*group+2]);
         end
     end
 
-    logic [31:0] level_sum_5 [5];
-    logic [31:0] level_carry_5 [5];
+    logic [32:0] level_sum_5 [3];
+    logic [32:0] level_carry_5 [3];
+    logic [31:0] lane_carry_5;
     logic [31:0] aligned_5;
     logic [4:0]  correction_low_5;
     logic [4:0]  correction_high_5;
@@ -377,6 +394,7 @@ module dot_column #(
         if (column_reset) begin
             level_sum_5       <= '{default: '0};
             level_carry_5     <= '{default: '0};
+            lane_carry_5      <= '0;
             aligned_5         <= '0;
             correction_low_5  <= '0;
             correction_high_5 <= '0;
@@ -386,6 +404,7 @@ module dot_column #(
         end else begin
             level_sum_5       <= level_sum;
             level_carry_5     <= level_carry;
+            lane_carry_5      <= lane_carry[4];
             aligned_5         <= window_value[15];
             correction_low_5  <= correction_low;
             correction_high_5 <= correction_high;
@@ -399,10 +418,10 @@ module dot_column #(
     // Stage 6: carry-save reduction
     // ------------------------------------------------------------------
 
-    localparam int LEVELS = 5;
-    localparam int ROWS [LEVELS+1] = '{12, 8, 6, 4, 3, 2};
+    localparam int LEVELS = 4;
+    localparam int ROWS [LEVELS+1] = '{9, 6, 4, 3, 2};
 
-    logic [WIDTH-1:0] reduction [LEVELS-1][12];
+    logic [WIDTH-1:0] reduction [LEVELS-1][ROWS[0]];
 
     function automatic logic [WIDTH-1:0] full_add_sum(input logic [WIDTH-1:0] first, input logic [WIDTH-1:0] second,
                                                       input logic [WIDTH-1:0] third);
@@ -416,16 +435,17 @@ module dot_column #(
 
     always_comb begin
         for (int level = 0; level < LEVELS - 1; level++) begin
-            for (int row = 0; row < 12; row++) begin
+            for (int row = 0; row < ROWS[0]; row++) begin
                 reduction[level][row] = '0;
             end
         end
-        for (int group = 0; group < 5; group++) begin
+        for (int group = 0; group < 3; group++) begin
             reduction[0][2*group]   = WIDTH'(level_sum_5[group]);
             reduction[0][2*group+1] = WIDTH'({level_carry_5[group], 1'b0});
         end
-        reduction[0][10] = WIDTH'(aligned_5);
-        reduction[0][11] = {correction_high_5, {27{correction_fill_5}}, correction_low_5};
+        reduction[0][6] = WIDTH'({lane_carry_5, 1'b0});
+        reduction[0][7] = WIDTH'(aligned_5);
+        reduction[0][8] = {correction_high_5, {27{correction_fill_5}}, correction_low_5};
 
         for (int level = 0; level < LEVELS - 2; level++) begin
             for (int group = 0; group < ROWS[level] / 3; group++) begin

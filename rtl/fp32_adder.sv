@@ -115,7 +115,10 @@ module fp32_adder #(
     // formed beside the magnitude comparison and not behind it. The
     // subtraction takes the raw fields, and a zero field is handled beside
     // it (the distance is then the other field minus 1), which keeps the
-    // zero tests off the borrow path. The alignment shift saturates at 31.
+    // zero tests off the borrow path. A distance of 32 or more saturates
+    // the shift to 28 to 31 with the distance's two low bits kept, which
+    // aligns exactly as 31 does and lets those bits be found from the
+    // exponents' low bits alone.
     logic        first_larger;
     logic [7:0]  first_field;
     logic [7:0]  second_field;
@@ -145,9 +148,9 @@ module fp32_adder #(
     assign difference          = no_borrow[0] ? distance[0] : distance[1];
     assign first_below         = first_field - 8'd1;
     assign second_below        = second_field - 8'd1;
-    assign field_shift         = difference[7:5] != 3'd0 ? 5'd31 : difference[4:0];
-    assign first_below_shift   = first_below[7:5] != 3'd0 ? 5'd31 : first_below[4:0];
-    assign second_below_shift  = second_below[7:5] != 3'd0 ? 5'd31 : second_below[4:0];
+    assign field_shift         = difference[7:5] != 3'd0 ? {3'b111, difference[1:0]} : difference[4:0];
+    assign first_below_shift   = first_below[7:5] != 3'd0 ? {3'b111, first_below[1:0]} : first_below[4:0];
+    assign second_below_shift  = second_below[7:5] != 3'd0 ? {3'b111, second_below[1:0]} : second_below[4:0];
     assign first_significand   = {!first_zero, sum_9[22:0]};
     assign second_significand  = {!second_zero, operand_9[22:0]};
 
@@ -191,14 +194,58 @@ module fp32_adder #(
     end
 
     // For a subtraction the smaller significand is stored inverted, which
-    // takes the inversion out of stage 11 at no cost here
-    logic        subtract;
-    logic [23:0] first_addend;
-    logic [23:0] second_addend;
+    // takes the inversion out of stage 11 at no cost here. Each addend
+    // takes the two low bits of its own distance ahead of the swap, since
+    // they need no comparison, and keeps the guard and round positions.
+    // The shifted addends are kept, so that synthesis leaves the swap as
+    // the last step and does not shift behind the comparison.
+    logic                   subtract;
+    logic [23:0]            first_addend;
+    logic [23:0]            second_addend;
+    logic [1:0]             first_low_shift;
+    logic [1:0]             second_low_shift;
+    (* keep *) logic [25:0] first_aligned;
+    (* keep *) logic [25:0] second_aligned;
 
-    assign subtract      = sum_9[31] ^ operand_9[31];
-    assign first_addend  = first_significand ^ {24{subtract}};
-    assign second_addend = second_significand ^ {24{subtract}};
+    function automatic logic [25:0] low_aligned(input logic [23:0] addend, input logic fill, input logic [1:0] amount);
+        logic [28:0] source;
+        logic [28:0] shifted;
+
+        source  = {{3{fill}}, addend, {2{fill}}};
+        shifted = source >> amount;
+        return shifted[25:0];
+    endfunction
+
+    assign subtract         = sum_9[31] ^ operand_9[31];
+    assign first_addend     = first_significand ^ {24{subtract}};
+    assign second_addend    = second_significand ^ {24{subtract}};
+    assign first_low_shift  = second_exponent[1:0] - first_exponent[1:0];
+    assign second_low_shift = first_exponent[1:0] - second_exponent[1:0];
+    assign first_aligned    = low_aligned(first_addend, subtract, first_low_shift);
+    assign second_aligned   = low_aligned(second_addend, subtract, second_low_shift);
+
+    // The smaller significand loses a set bit to the sticky bit when the
+    // shift passes its lowest set bit and the two guard positions. The
+    // limit is that bit's index plus 2, or 31 for a zero significand, and
+    // comes from each operand alone, beside the comparison. The hidden
+    // bit waits for the zero test, so it is taken apart from the fraction.
+    function automatic logic [4:0] fraction_limit(input logic [22:0] fraction);
+        logic [4:0] limit;
+
+        limit = 5'd31;
+        for (int bit_index = 22; bit_index >= 0; bit_index--) begin
+            if (fraction[bit_index]) begin
+                limit = 5'(bit_index + 2);
+            end
+        end
+        return limit;
+    endfunction
+
+    logic [4:0] first_limit;
+    logic [4:0] second_limit;
+
+    assign first_limit  = (sum_9[22:0] == '0 && !first_zero) ? 5'd25 : fraction_limit(sum_9[22:0]);
+    assign second_limit = (operand_9[22:0] == '0 && !second_zero) ? 5'd25 : fraction_limit(operand_9[22:0]);
 
     always_comb begin
         if (first_zero & second_zero) begin
@@ -216,7 +263,8 @@ module fp32_adder #(
     logic                 subtract_10;
     logic [7:0]           exponent_10;
     logic [23:0]          larger_10;
-    logic [23:0]          smaller_10;
+    logic [25:0]          smaller_10;
+    logic [4:0]           sticky_limit_10;
     logic [4:0]           shift_10;
     logic                 nan_10;
     logic                 infinite_10;
@@ -224,25 +272,27 @@ module fp32_adder #(
 
     always_ff @(posedge gated_clk) begin
         if (adder_reset) begin
-            sign_10       <= 1'b0;
-            subtract_10   <= 1'b0;
-            exponent_10   <= '0;
-            larger_10     <= '0;
-            smaller_10    <= '0;
-            shift_10      <= '0;
-            nan_10        <= 1'b0;
-            infinite_10   <= 1'b0;
-            tag_10        <= '0;
+            sign_10         <= 1'b0;
+            subtract_10     <= 1'b0;
+            exponent_10     <= '0;
+            larger_10       <= '0;
+            smaller_10      <= '0;
+            sticky_limit_10 <= '0;
+            shift_10        <= '0;
+            nan_10          <= 1'b0;
+            infinite_10     <= 1'b0;
+            tag_10          <= '0;
         end else begin
-            sign_10       <= first_larger ? sum_9[31] : operand_9[31];
-            subtract_10   <= subtract;
-            exponent_10   <= first_larger ? first_exponent : second_exponent;
-            larger_10     <= first_larger ? first_significand : second_significand;
-            smaller_10    <= first_larger ? second_addend : first_addend;
-            shift_10      <= shift;
-            nan_10        <= result_nan;
-            infinite_10   <= result_infinite;
-            tag_10        <= tag_9;
+            sign_10         <= first_larger ? sum_9[31] : operand_9[31];
+            subtract_10     <= subtract;
+            exponent_10     <= first_larger ? first_exponent : second_exponent;
+            larger_10       <= first_larger ? first_significand : second_significand;
+            smaller_10      <= first_larger ? second_aligned : first_aligned;
+            sticky_limit_10 <= first_larger ? second_limit : first_limit;
+            shift_10        <= shift;
+            nan_10          <= result_nan;
+            infinite_10     <= result_infinite;
+            tag_10          <= tag_9;
         end
     end
 
@@ -254,23 +304,20 @@ module fp32_adder #(
     // shifted past them sets the sticky bit, which enters the sum as a
     // bit of its own. That keeps the rounding exact for both signs. For a
     // subtraction smaller_10 is already inverted, so the shift fills with
-    // ones and the sticky bit looks for a lost zero.
+    // ones and the sticky bit is the inverse of a lost one. Stage 10 took
+    // the shift's two low bits, so only multiples of 4 remain.
     logic [57:0] aligned_source;
     logic [57:0] aligned_shifted;
-    logic [23:0] lost_mask;
     logic        lost_any;
-    logic        lost_all;
     logic [27:0] larger_extended;
     logic [27:0] smaller_extended;
     logic [27:0] result;
 
-    assign aligned_source   = {{32{subtract_10}}, smaller_10, {2{subtract_10}}};
-    assign aligned_shifted  = aligned_source >> shift_10;
-    assign lost_mask        = shift_10 > 5'd2 ? ~(24'hFFFFFF << (shift_10 - 5'd2)) : 24'd0;
-    assign lost_any         = |(smaller_10 & lost_mask);
-    assign lost_all         = &(smaller_10 | ~lost_mask);
+    assign aligned_source   = {{32{subtract_10}}, smaller_10};
+    assign aligned_shifted  = aligned_source >> {shift_10[4:2], 2'b00};
+    assign lost_any         = shift_10 > sticky_limit_10;
     assign larger_extended  = {1'b0, larger_10, 3'b000};
-    assign smaller_extended = {subtract_10, aligned_shifted[25:0], subtract_10 ? lost_all : lost_any};
+    assign smaller_extended = {subtract_10, aligned_shifted[25:0], lost_any ^ subtract_10};
     assign result           = larger_extended + smaller_extended + 28'(subtract_10);
 
     // The exponent tests of stage 12 compare the leading-zero count with
@@ -331,10 +378,12 @@ module fp32_adder #(
     logic [27:0]            normalized;
     logic [7:0]             exponent_normalized;
     logic                   round_up;
-    logic [30:0]            rounding_value;
-    (* keep *) logic [30:0] ones_prefix [6];
-    logic [30:0]            rounding_carry;
+    logic [22:0]            fraction;
+    (* keep *) logic [22:0] ones_prefix [6];
     logic                   round_carry;
+    logic [7:0]             exponent_above;
+    logic [7:0]             zeros_extended;
+    logic [7:0]             exponent_match;
     logic [30:0]            rounded;
     logic                   result_zero;
     logic                   result_flushed;
@@ -351,15 +400,23 @@ module fp32_adder #(
 
     assign normalized          = result_11 << leading_zeros;
     assign exponent_normalized = exponent_next_11 - 8'(leading_zeros);
-    assign round_up            = normalized[3] & (|normalized[2:0] | normalized[4]);
-    assign rounding_value      = {exponent_normalized, normalized[26:4]};
+    assign fraction            = normalized[26:4];
+
+    // Rounding reads result_11 itself, not the output of the normalizing
+    // shift. A sum with three or more leading zeros comes from a shift of 0
+    // or 1 or from two subnormals, is exact and never rounds, so only a
+    // leading one at bit 27, 26 or 25 can round.
+    assign round_up = result_11[27] ? result_11[3] & (|result_11[2:0] | result_11[4])
+                    : result_11[26] ? result_11[2] & (|result_11[1:0] | result_11[3])
+                    : result_11[25] & result_11[1] & (result_11[0] | result_11[2]);
 
     // The increment is a prefix AND, as in the column's stage 8, kept so
-    // that synthesis does not fold it into a chain
+    // that synthesis does not fold it into a chain. The round bit enters
+    // as its lowest term.
     always_comb begin
-        ones_prefix[0] = rounding_value;
+        ones_prefix[0] = {fraction[21:0], round_up};
         for (int level = 1; level <= 5; level++) begin
-            for (int bit_index = 0; bit_index < 31; bit_index++) begin
+            for (int bit_index = 0; bit_index < 23; bit_index++) begin
                 if (bit_index >= (1 << (level - 1))) begin
                     ones_prefix[level][bit_index] = ones_prefix[level-1][bit_index]
                                                   & ones_prefix[level-1][bit_index - (1 << (level - 1))];
@@ -370,19 +427,35 @@ module fp32_adder #(
         end
     end
 
-    assign rounding_carry      = {ones_prefix[5][29:0], 1'b1} & {31{round_up}};
-    assign rounded             = rounding_value ^ rounding_carry;
-    assign round_carry         = rounding_carry[23];
-    assign result_zero         = result_11 == '0;
+    // The carry out of the fraction comes from result_11 in the same way
+    assign round_carry = result_11[27] ? &result_11[26:3]
+                       : result_11[26] ? &result_11[25:2]
+                       : result_11[25] & (&result_11[24:1]);
+
+    // The carry reaches exponent bit j when the j bits below it are all
+    // ones, which holds when exponent_next_11 + 1 and the leading-zero
+    // count agree in those bits. That test waits for the count alone.
+    assign exponent_above = exponent_next_11 + 8'd1;
+    assign zeros_extended = 8'(leading_zeros);
+
+    assign exponent_match[0] = 1'b1;
+
+    for (genvar bit_index = 1; bit_index < 8; bit_index++) begin : exponent_matches
+        assign exponent_match[bit_index] = exponent_match[bit_index-1]
+                                         & (exponent_above[bit_index-1] == zeros_extended[bit_index-1]);
+    end
+
+    assign rounded     = {exponent_normalized ^ (exponent_match & {8{round_carry}}), fraction ^ ones_prefix[5]};
+    assign result_zero = result_11 == '0;
 
     // The exact sum of two FP32 numbers is a multiple of 2^-149, so one
     // below 2^-126 is an exact subnormal and no rounding can lift it.
-    assign result_flushed      = 6'(leading_zeros) >= flush_limit_11;
-    assign result_overflow     = (exponent_top_11[2] & (leading_zeros <= 5'd1))
-                               | (exponent_top_11[1] & (leading_zeros == 5'd0))
-                               | (round_carry & ((exponent_top_11[2] & (leading_zeros == 5'd2))
-                                               | (exponent_top_11[1] & (leading_zeros == 5'd1))
-                                               | (exponent_top_11[0] & (leading_zeros == 5'd0))));
+    assign result_flushed  = 6'(leading_zeros) >= flush_limit_11;
+    assign result_overflow = (exponent_top_11[2] & (leading_zeros <= 5'd1))
+                           | (exponent_top_11[1] & (leading_zeros == 5'd0))
+                           | (round_carry & ((exponent_top_11[2] & (leading_zeros == 5'd2))
+                                           | (exponent_top_11[1] & (leading_zeros == 5'd1))
+                                           | (exponent_top_11[0] & (leading_zeros == 5'd0))));
 
     logic [31:0] sum_result;
 

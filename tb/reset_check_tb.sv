@@ -286,6 +286,7 @@ bind clock_gate reset_check_gate reset_check_gate_probe ();
     `SCALAR(dot_column.nan_4) \
     `ARRAY(dot_column.level_sum_5) \
     `ARRAY(dot_column.level_carry_5) \
+    `SCALAR(dot_column.lane_carry_5) \
     `SCALAR(dot_column.aligned_5) \
     `SCALAR(dot_column.correction_low_5) \
     `SCALAR(dot_column.correction_high_5) \
@@ -317,6 +318,7 @@ bind clock_gate reset_check_gate reset_check_gate_probe ();
     `SCALAR(fp32_adder.exponent_10) \
     `SCALAR(fp32_adder.larger_10) \
     `SCALAR(fp32_adder.smaller_10) \
+    `SCALAR(fp32_adder.sticky_limit_10) \
     `SCALAR(fp32_adder.shift_10) \
     `SCALAR(fp32_adder.nan_10) \
     `SCALAR(fp32_adder.infinite_10) \
