@@ -198,6 +198,8 @@ localparam int STYLE_NAN     = 2;
 localparam int STYLE_SMALL   = 3;
 localparam int STYLE_ZERO    = 4;
 localparam int STYLE_CRAFTED = 5;
+localparam int STYLE_NAN_RANK = 6;   // normal weights, one NaN in row (adapter % 16) of A
+localparam int STYLE_NAN_UP   = 7;   // normal weights, one NaN in each of the first 256 rows of B
 
 function automatic bit [7:0] style_byte(input int style, input bit [7:0] bits);
   /* verilator no_inline_task */
@@ -260,8 +262,17 @@ class Weights;
     for (int w = 0; w < 4; w++) begin
       hash = mix32(seed ^ mix32(key + 32'h9e3779b9 * w));
       for (int b = 0; b < 4; b++)
-        data[32*w + 8*b +: 8] = style_byte(style[adapter], hash[8*b +: 8]);
+        data[32*w + 8*b +: 8] = style_byte((style[adapter] == STYLE_NAN_RANK || style[adapter] == STYLE_NAN_UP)
+                                           ? STYLE_NORMAL : style[adapter], hash[8*b +: 8]);
     end
+    // Rank r of a NaN-rank adapter gets one NaN weight, so that element r
+    // alone of the intermediate vector is NaN. Output 4m+j of a NaN-up
+    // adapter gets one at element (m + 5j) mod 16, so that every column
+    // meets a NaN weight in every element position.
+    if (style[adapter] == STYLE_NAN_RANK && !is_up && row == adapter % 16 && column / 16 == (3 * row + 1) % 64)
+      data[8*((5 * row + 3) % 16) +: 8] = {1'(row), 7'h7f};
+    if (style[adapter] == STYLE_NAN_UP && is_up && row < 256)
+      data[8*((row / 4 + 5 * (row % 4)) % 16) +: 8] = {1'(row / 4), 7'h7f};
     if (style[adapter] == STYLE_NAN) begin
       hash = mix32(seed ^ mix32(key ^ 32'h5bd1e995));
       if (hash[8:0] == 0)
@@ -314,6 +325,9 @@ class Segment;
   bit [1:0]   framing[int];
   bit [127:0] base_override[int];
   int         tag_error_percent;
+  int         hold_beat;
+  bit         hold_released;
+  longint     last_act_edge;
   longint     descriptor_edge;
   longint     first_request_edge;
   longint     first_accept_edge;
@@ -329,6 +343,9 @@ class Segment;
     last_result_edge = -1;
     done = 1'b0;
     tag_error_percent = 0;
+    hold_beat = -1;
+    hold_released = 1'b0;
+    last_act_edge = -1;
   endfunction
 
   // Down projection and requantization of every token
@@ -544,6 +561,25 @@ function automatic void check_reset_outputs();
                    wt_tready, wt_req_valid, act_tready, base_ready, res_valid));
 endfunction
 
+// The result register is reset, and the clock gates are open in reset so
+// that the reset reaches it. It therefore reads zero from the reset until
+// the first pass after it reaches the adders, which cannot be before a
+// whole tile has arrived.
+// With two columns lanes 0 and 2 come from registers that hold the first
+// lane of each column, which have no reset, so only lanes 1 and 3 count.
+bit res_quiet = 1'b0;
+
+function automatic void check_quiet_results();
+  if (res_quiet && (reset_low_edges >= 4 || rst_n)) begin
+    for (int lane = 0; lane < 4; lane++)
+      if ((columns == 4 || lane % 2 == 1) && res_data[32*lane +: 32] !== 32'h0)
+        fail($sformatf("res_data lane %0d is 0x%08x after a compute reset, before any pass reached the adders",
+                       lane, res_data[32*lane +: 32]));
+  end
+  if (reset_low_edges >= 3)
+    res_quiet = 1'b1;
+endfunction
+
 // ----------------------------------------------------------------------
 // Weight stream source
 // ----------------------------------------------------------------------
@@ -563,6 +599,11 @@ function automatic void weight_source();
   if ($isunknown(wt_req_valid) || $isunknown(wt_tready))
     fail("wt_req_valid or wt_tready unknown");
 
+  // The block receives only tiles that it has requested, so
+  // wt_tready rises only while a requested tile is still to be received.
+  if (wt_tready && tile_jobs.size() == 0)
+    fail("wt_tready high with no requested tile left to receive");
+
   // weight beats
   if (wt_tvalid && wt_tready) begin
     if (wt_tlast != (tile_beat_index == 511))
@@ -571,6 +612,7 @@ function automatic void weight_source();
     if (tile_beat_index == 512) begin
       tile_jobs.pop_front();
       tile_beat_index = 0;
+      res_quiet = 1'b0;
     end
   end
 
@@ -663,6 +705,8 @@ function automatic void activation_source();
       act_errors++;
     if (act_beat == 0)
       segment.descriptor_edge = edge_count;
+    if (act_beat == segment.tokens * segment.slices * 64)
+      segment.last_act_edge = edge_count;
     act_beat++;
     if (act_beat > segment.tokens * segment.slices * 64) begin
       void'(act_queue.pop_front());
@@ -671,7 +715,8 @@ function automatic void activation_source();
   end
 
   if (!(act_tvalid && !act_tready)) begin
-    if (act_queue.size() > 0 && chance(act_valid_percent)) begin
+    if (act_queue.size() > 0 && !(act_queue[0].hold_beat == act_beat && !act_queue[0].hold_released) &&
+        chance(act_valid_percent)) begin
       bit [1:0] flags;
       flags = act_flags(act_queue[0], act_beat);
       act_tvalid <= 1'b1;
@@ -859,6 +904,7 @@ always @(posedge clk) begin
     release_edges++;
   end
   check_reset_outputs();
+  check_quiet_results();
 
   if (!rst_n) begin
     if (reset_low_edges == 1)

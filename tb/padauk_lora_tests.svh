@@ -188,6 +188,42 @@ task automatic test_tokens();
     wait_idle();
   end
   check_counters("one-token segments");
+
+  late_activation_segment(1);
+  late_activation_segment(2);
+  check_counters("late last activation");
+endtask
+
+// A one-token segment whose last activation beat is held back until both
+// its tiles are resident. Its up pass then waits only for the last chunk to
+// pass the columns, the requantizer and the partial store, whose accesses
+// are served one a cycle and never hold a pass up. That path has a fixed
+// length, which the interface does not state: 49 cycles
+// from the last activation beat to the first base beat with four columns
+// and 53 with two, as measured on the RTL. A pass that waits for the store
+// shows as a longer delay; LATE_ACTIVATION_SLACK cycles more are allowed.
+localparam int LATE_ACTIVATION_SLACK = 2;
+
+task automatic late_activation_segment(input int slices);
+  Segment segment;
+  int delay;
+  int expected;
+  expected = (columns == 2) ? 53 : 49;
+  set_traffic(100, 100, 100, 100);
+  segment = make_segment(random_range(0, 255), 1, slices, 1, -4, STYLE_NORMAL);
+  segment.hold_beat = slices * 64;
+  queue_segment(segment);
+  while (expected_requests.size() > 0 || tile_jobs.size() > 0)
+    @(posedge clk);
+  cycles(40);
+  segment.hold_released = 1'b1;
+  wait_idle();
+  delay = int'(segment.first_accept_edge - segment.last_act_edge);
+  note($sformatf("one-token segment of %0d slices: first base beat %0d cycles after its last activation beat",
+                 slices, delay));
+  if (delay > expected + LATE_ACTIVATION_SLACK)
+    fail($sformatf("first base beat %0d cycles after the last activation beat of a one-token segment whose tiles were resident, expected %0d",
+                   delay, expected));
 endtask
 
 // ----------------------------------------------------------------------
@@ -196,6 +232,8 @@ endtask
 
 localparam int CRAFTED_ADAPTER = 8'hc0;
 localparam int NAN_ADAPTER     = 8'hc1;
+localparam int NAN_UP_ADAPTER  = 8'hdf;
+localparam int NAN_RANK_ADAPTER = 8'he0;
 
 function automatic bit [127:0] e4m3_vector(input bit [7:0] values[16]);
   /* verilator no_inline_task */
@@ -332,6 +370,8 @@ function automatic Segment crafted_segment(input int scale);
   segment.base_override[9] = {32'hff80_0000, 32'h8001_2345, 32'h0001_2345, 32'hffc1_2345};
   segment.base_override[10] = {32'hbf7f_ffff, 32'hbb00_0000, 32'h43e0_0000, 32'hc3e0_0000};
   segment.base_override[11] = {32'h7f7f_ffff, 32'h7f80_0000, 32'h8000_0000, 32'h0};
+  // normal base values below 2^-94, whose exponent fields are 1 to 33
+  segment.base_override[12] = {32'h1080_0000, 32'h1000_0000, 32'h8100_0000, 32'h0080_0000};
   for (int m = 0; m < 4; m++)
     segment.base_override[m] = '0;
   segment.base_override[6] = '0;
@@ -377,6 +417,21 @@ task automatic test_arith();
   queue_segment(segment);
   Weights::style[NAN_ADAPTER + 1] = STYLE_NAN;
   queue_segment(make_segment(NAN_ADAPTER + 1, 2, 2, 1, -4, STYLE_NORMAL));
+
+  // A NaN weight of B in every element position of every column, then one
+  // segment for each rank whose intermediate alone is NaN, so that each
+  // element position of the up operand is the only NaN in its pass
+  Weights::style[NAN_UP_ADAPTER] = STYLE_NAN_UP;
+  queue_segment(make_segment(NAN_UP_ADAPTER, 1, 1, 1, -4, STYLE_NORMAL));
+  for (int rank = 0; rank < 16; rank++) begin
+    Weights::style[NAN_RANK_ADAPTER + rank] = STYLE_NAN_RANK;
+    segment = make_segment(NAN_RANK_ADAPTER + rank, 1, 1, 1, -4, STYLE_NORMAL);
+    queue_segment(segment);
+    for (int r = 0; r < 16; r++)
+      if ((segment.intermediate[0][8*r +: 8] == 8'h7f) != (r == rank))
+        fail($sformatf("model check: NaN-rank segment %0d has intermediate %032x", rank, segment.intermediate[0]));
+  end
+  wait_idle();
 
   // wide spreads and subnormal-heavy data
   Weights::style[8'hc3] = STYLE_WIDE;
