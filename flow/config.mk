@@ -38,9 +38,9 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # Standard-cell area with scan flops and the clock tree, taps and fill
 # aside (um2). The outline is sized from it, not from the netlist. The
-# value is that of the first routed design (run 05), and the outline
-# stands fixed from it.
-export CELL_AREA_ESTIMATE ?= 9862
+# value is that of the routed design of the frozen RTL (run 07), and the
+# outline stands fixed from it.
+export CELL_AREA_ESTIMATE ?= 9608
 
 # Cells and macros over the core, at a 2:1 outline. Margins are bottom,
 # top, left and right (um).

@@ -88,7 +88,7 @@ puts "Partial store  [$partial_store getName]"
 # The core holds the estimated cells and the macros at the planned
 # utilization. Its height goes in steps of 2.16 um, where rows (0.27)
 # and M4 tracks (0.048) coincide, so macros flush with the north edge
-# keep their pins on track. The side margins are twice those at top and
+# keep their pins on track. The step nearest the planned area is taken. The side margins are twice those at top and
 # bottom, so that die and core are both 2:1.
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set aspect      $::env(CORE_ASPECT_RATIO)
@@ -101,7 +101,7 @@ if {[llength $margins] == 1} {
 lassign $margins bottom top left right
 
 set core_area   [expr {($::env(CELL_AREA_ESTIMATE) + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area * $aspect) / $step - 1e-9) * $step}]
+set core_height [expr {round(sqrt($core_area * $aspect) / $step) * $step}]
 set core_width  [expr {$core_height / $aspect}]
 
 set die_width   [expr {$core_width + $left + $right}]

@@ -309,7 +309,7 @@ def check_utilization(checks, design, config, masters, core):
     estimate = float(config["CELL_AREA_ESTIMATE"])
     aspect = float(config["CORE_ASPECT_RATIO"])
     needed = (estimate + macros) / (target / 100.0)
-    height = math.ceil(math.sqrt(needed * aspect) / HEIGHT_STEP - 1e-9) * HEIGHT_STEP
+    height = math.floor(math.sqrt(needed * aspect) / HEIGHT_STEP + 0.5) * HEIGHT_STEP
     if abs((cy1 - cy0) / units - height) > 0.001:
         problems.append("core height %.2f um, where %.0f um2 of cells give %.2f um"
                         % ((cy1 - cy0) / units, estimate, height))
