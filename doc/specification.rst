@@ -375,18 +375,19 @@ channels.
 
 The outline is a 2:1 rectangle at 52% utilization. Utilization counts
 standard cells (taps, fill and decap aside) and macros over the core area.
-The planned standard-cell area as placed is about 10,000 um2, which
-includes scan flops, the clock tree, repeaters and hold cells. With the
-14,342 um2 of macros the core is derived as follows.
+The outline is fixed from the routed design of the frozen RTL (run 07),
+with scan flops, the clock tree, repeaters and hold cells in, as follows.
 
-* Cells and macros: 10,000 + 14,342 = 24,342 um2.
-* Core area at 52%: 24,342 / 0.52 = 46,810 um2.
-* Height: (46,810 / 2) ^ 0.5 = 153 um, width 2 x 153 = 306 um.
+* Cells and macros: 9,608 + 14,342 = 23,950 um2.
+* Core area at 52%: 23,950 / 0.52 = 46,058 um2.
+* Height: (46,058 / 2) ^ 0.5 = 151.8 um, taken to the nearest 2.16 um step
+  (rows of 0.27 um and M4 tracks of 0.048 um coincide there), 151.20 um.
+* Width: 2 x 151.20 = 302.40 um.
+* Die: 4.32 um margins at west and east and 2.16 um at north and south,
+  311.04 x 155.52 um, 48,373 um2.
 
-The core is therefore about 306 by 153 um, and the macros take 31% of it.
-The project's utilization script measures the routed design of the first
-full pass, with scan flops and the clock tree in, and the outline is fixed
-from that measurement.
+The routed design at this outline measures 52.3%, and the macros take 31%
+of the core.
 
 9.2 Regions
 -----------
@@ -454,9 +455,11 @@ intermediate broadcast are the main wires across the macros.
 9.6 Power grid and IR drop
 --------------------------
 
-The grid has rails on M1 and M2, straps on M5 and M6, sparse straps on M7
-and meshes on M8 and M9. The block's supply pins (``VDD`` and ``VSS``) are
-on M9.
+The grid has rails on M1 and M2, straps on M5 and M6 every 5.4 um, straps
+on M7 every 10.8 um and meshes on M8 and M9 every 21.6 um. The block's
+supply pins (``VDD`` and ``VSS``) are on M9. At twice those strap pitches
+the single V5 cuts between M5 and M6 and the M6 and M7 runs between feed
+points took most of the drop, which reached 3.8%.
 
 Static IR drop is limited to 2% on each rail, 14 mV at the 0.7 V nominal
 supply. That limit covers the whole path from the chip's supply to the cell
@@ -523,14 +526,14 @@ balanced by hand.
 11 Test
 =======
 
-Scan is full, in 12 chains, and no chain mixes clocks. The planned chains
-are listed below.
+Scan is full, in 12 chains, and no chain mixes clocks. The chains of the
+frozen design are listed below.
 
 ========  ======  ==================
 Chains    Clock   Flops in each
 ========  ======  ==================
-0 to 10   clk     about 1,080
-11        hclk    about 500
+0 to 10   clk     1,065 or 1,066
+11        hclk    72
 ========  ======  ==================
 
 Flops are swapped to SDFH cells after the floorplan and stitched by location
@@ -549,8 +552,7 @@ The project's own checks are listed below.
 =================
 
 The units are listed below with their planned sizes at ``COLUMNS = 4``.
-These are planned counts until the synthesis figures are recorded in
-the runs table.
+The synthesized counts of the frozen RTL follow in a second table.
 
 ======================================  =================================  ==========  ==========
 Module                                  Function                           Cells       Flops
@@ -581,7 +583,41 @@ Module                                  Function                           Cells
 Total                                                                      49,900      12,410
 ======================================  =================================  ==========  ==========
 
+The synthesis of the frozen RTL gives the cells below (run 07).
+
+======================================  ==========
+Module                                  Cells
+======================================  ==========
+``dot_column`` x4                       8,207 each
+``fp32_adder`` x4                       1,528 to 1,579
+``partial_control``                     8,653
+``base_pipeline``                       2,577
+``activation_buffer``                   2,059
+``ahb_registers``                       1,240
+``padauk_lora`` (top level)             773
+``weight_buffer``                       672
+``segment_scheduler``                   519
+``requantizer``                         143
+``sram_*``, ``clock_gate``,             189
+``sync_cell``
+Sum of the modules                      55,874
+======================================  ==========
+
+Synthesis reports 55,922 cells in all, 48 of which its module report does
+not assign to a module. The total is 12% above the estimate, and 11,788 of the cells are
+registers. ``partial_control`` is almost three times its plan, because it
+holds the accumulators, both banks of the swap and the adders' operand
+registers, which the plan counted under ``fp32_adder``.
+
 The dot-product columns hold more than two thirds of the cells, so
 ``COLUMNS`` sets the size. At the first synthesis ``COLUMNS`` is set to the
 value nearest 49,000 cells. The sign-off limit holds synthesis to twice the
 estimate, 98,000 cells.
+
+13 RTL freeze
+=============
+
+The RTL is frozen at commit ``8b2d5a4``, the stage-balance change that
+followed the first routed pass. The outline of section 9.1 was fixed from
+the routed design of that RTL. A later RTL change needs a reason from a
+report, a review or a failing test, and names it.
