@@ -80,6 +80,24 @@ tracks, and DRC counts the violations that sign-off judges.
      - 0
      - n/a
      - n/a
+   * - 07
+     - ``8b2d5a4``
+     - GDS, own checks
+     - +20.8 (flow)
+     - 0.00
+     - +6.8 (FF, flow)
+     - 0
+     - n/a
+     - 9,608 um2, 50.8%
+   * - 08
+     - ``76f6523``
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +20.2
+     - 0.00
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 9,607 um2, 52.3%
 
 The records are listed below.
 
@@ -92,4 +110,9 @@ Record                                Decision
 ``04_mutant_false_failure.rst``       constant-slice writes, in-range reads
 ``05_first_routed_pass.rst``          denser straps, stage balance in the RTL
 ``06_power_grid.rst``                 M5 and M6 straps at 5.4 um, M7 at 10.8
+``07_stage_balance.rst``              work moved into stages 5 and 10, RTL freeze
+``08_signoff.rst``                    outline fixed, figures recorded
 ====================================  ==========================================
+
+``signoff.csv`` is written by the sign-off command with ``--record`` (run
+08) and holds the figures that later whole runs are compared with.
