@@ -75,6 +75,12 @@ signoff:
 	done; \
 	exit $$status
 
+# Hand-off set: the views and the stage-slack report of the routed block
+.PHONY: handoff
+handoff: views
+	$(MAKE) --no-print-directory stage-slack
+	cp $(CHECK_REPORTS)/stage_slack.rpt $(VIEWS_DIR)/
+
 .PHONY: early
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out build/signoff-early
