@@ -25,6 +25,15 @@ GRT_SOURCES     = flow/global_route.tcl flow/clock_report.tcl
 ROUTE_SOURCES   = flow/fill.tcl flow/detail_route.tcl
 FINAL_SOURCES   = flow/final_report.tcl flow/clock_report.tcl
 
+# Each stage is redone when the content of its scripts changes, through
+# the stamps of the top Makefile, and when the stage before it is redone
+STAMP_place     = $(PLACE_SOURCES) $(LAYOUT_SDC)
+STAMP_cts       = $(CTS_SOURCES)
+STAMP_grt       = $(GRT_SOURCES)
+STAMP_route     = $(ROUTE_SOURCES)
+STAMP_final     = $(FINAL_SOURCES)
+STAMP_views     = flow/views.tcl
+
 LAYOUT_DEF      = $(LAYOUT_DIR)/$(LAYOUT_TOP).place.def
 
 # The stock flow runs every stage in laypnr. Synthesis is done already,
@@ -72,7 +81,7 @@ final: $(FINAL_DIR)/$(LAYOUT_TOP).def
 
 views: $(VIEWS_DIR)/$(LAYOUT_TOP).lef
 
-$(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(PLACE_SOURCES)
+$(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_NETLIST) build/stamps/place.md5
 	rm -rf $(LAYOUT_DIR)
 	mkdir -p $(LAYOUT_DIR)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_DIR)/1_2_yosys.v
@@ -87,19 +96,19 @@ $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_floorplan.odb
 	cat $(LAYOUT_DIR)/reports/3_place_checks.rpt
 
 # The tree, the SRAM clock branch and the repair behind them
-$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb $(CTS_SOURCES)
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb build/stamps/cts.md5
 	rm -f $@ $(LAYOUT_DIR)/4_*.odb
 	$(LAYOUT_LATE) do-cts
 	cat $(LAYOUT_DIR)/reports/4_cts_slack.rpt $(LAYOUT_DIR)/reports/4_cts_clock_arrival.rpt
 
 # Global routing stops the run where tracks run short, before the
 # detailed router starts
-$(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_DIR)/4_cts.odb $(GRT_SOURCES)
+$(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_DIR)/4_cts.odb build/stamps/grt.md5
 	rm -f $@
 	$(LAYOUT_LATE) do-5_1_grt
 	cat $(LAYOUT_DIR)/reports/5_1_grt_slack.rpt
 
-$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_1_grt.odb $(ROUTE_SOURCES)
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_1_grt.odb build/stamps/route.md5
 	rm -f $@ $(LAYOUT_DIR)/5_2_route.odb $(LAYOUT_DIR)/5_3_fillcell.odb
 	$(LAYOUT_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cat $(LAYOUT_DIR)/reports/5_2_route_check.rpt
@@ -107,7 +116,7 @@ $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_1_grt.odb $(ROUTE_SOURCES)
 # The final report extracts the routed block, and the GDS is merged
 # with the cells' layouts. The DEF goes last, since it stands for the
 # whole stage.
-$(FINAL_DIR)/$(LAYOUT_TOP).def: $(LAYOUT_DIR)/5_route.odb $(FINAL_SOURCES)
+$(FINAL_DIR)/$(LAYOUT_TOP).def: $(LAYOUT_DIR)/5_route.odb build/stamps/final.md5
 	rm -f $(LAYOUT_DIR)/6_* $(FINAL_DIR)/*
 	$(LAYOUT_LATE) do-finish
 	$(LAYOUT_LATE) do-gds
@@ -131,7 +140,7 @@ VIEWS_FLOW = $(LAYOUT_FLOW) \
   VIEWS_SDC=$(abspath $(VIEWS_DIR))/$(LAYOUT_TOP).sdc \
   RUN_SCRIPT=$(abspath flow/views.tcl)
 
-$(VIEWS_DIR)/$(LAYOUT_TOP).lef: $(FINAL_DIR)/$(LAYOUT_TOP).def flow/views.tcl
+$(VIEWS_DIR)/$(LAYOUT_TOP).lef: $(FINAL_DIR)/$(LAYOUT_TOP).def build/stamps/views.md5
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
 	grep -v '^set_driving_cell' $(LAYOUT_DIR)/6_views.sdc > $(VIEWS_DIR)/$(LAYOUT_TOP).sdc
