@@ -234,6 +234,7 @@ localparam int CRAFTED_ADAPTER = 8'hc0;
 localparam int NAN_ADAPTER     = 8'hc1;
 localparam int NAN_UP_ADAPTER  = 8'hdf;
 localparam int NAN_RANK_ADAPTER = 8'he0;
+localparam int STICKY_ADAPTER  = 8'hc5;
 
 function automatic bit [127:0] e4m3_vector(input bit [7:0] values[16]);
   /* verilator no_inline_task */
@@ -286,6 +287,8 @@ task automatic check_model();
   expect_word(fp32_add(32'h0080_0000, 32'h8040_0000), 32'h0000_0000, "2^-126 - 2^-127 flushed");
   expect_word(fp32_add(32'h3f80_0000, 32'h3380_0000), 32'h3f80_0000, "1 + 2^-24 tie");
   expect_word(fp32_add(32'h3f80_0001, 32'h3380_0000), 32'h3f80_0002, "1+ulp + 2^-24 tie");
+  expect_word(fp32_add(32'h3f80_0000, 32'h34a8_0000), 32'h3f80_0003, "1 + 1.3125x2^-22 above tie");
+  expect_word(fp32_add(32'h3f80_0000, 32'h3588_0000), 32'h3f80_0008, "1 + 1.0625x2^-20 tie");
   expect_word(32'(requantize(32'h3f88_0000, 0)), 32'h38, "1.0625 to E4M3");
   expect_word(32'(requantize(32'h3f98_0000, 0)), 32'h3a, "1.1875 to E4M3");
   expect_word(32'(requantize(32'h43e8_0000, 0)), 32'h7e, "464 to E4M3");
@@ -354,6 +357,57 @@ task automatic craft_adapter();
   for (int o = 44; o < 1024; o++)
     Weights::up[crafted_up_key(CRAFTED_ADAPTER, o)] = random_vector(o < 600 ? STYLE_WIDE : STYLE_SMALL);
 endtask
+
+// Base value for the sticky cases, against a chunk sum of 1.0. Its lowest
+// set significand bit (23 for the hidden bit alone) lands on the guard
+// bit, an exact tie, or one place below the round bit under a set guard
+// bit, where only the sticky bit breaks the tie.
+function automatic bit [31:0] sticky_base(input int lowest, input bit guard_tie, input bit sign);
+  /* verilator no_inline_task */
+  bit [22:0] fraction;
+  int distance;
+
+  fraction = '0;
+  if (lowest < 23)
+    fraction[lowest] = 1'b1;
+  if (guard_tie) begin
+    distance = lowest + 1;
+  end else begin
+    distance = lowest + 3;
+    if (lowest < 21)
+      fraction[lowest + 2] = 1'b1;
+  end
+  return {sign, 8'(127 - distance), fraction};
+endfunction
+
+// Every output of the sticky adapter is h[0] = 1.0 times 1 or -1, with
+// the sign of its group's base value. Token 0 carries each sticky case in
+// all four lanes, so that the adder of every column meets it with the base
+// value as its smaller operand.
+function automatic Segment sticky_segment();
+  Segment segment;
+  int group;
+
+  Weights::style[STICKY_ADAPTER] = STYLE_CRAFTED;
+  Weights::down[crafted_down_key(STICKY_ADAPTER, 0, 0)] = one_element(0, 8'h38);
+  for (int o = 0; o < 1024; o++)
+    Weights::up[crafted_up_key(STICKY_ADAPTER, o)] = one_element(0, (o / 4) % 2 ? 8'hb8 : 8'h38);
+
+  segment = make_segment(STICKY_ADAPTER, 1, 1, 1, 0, STYLE_ZERO);
+  segment.activation[0] = one_element(0, 8'h38);
+
+  group = 0;
+  for (int lowest = 0; lowest < 24; lowest++)
+    for (int guard_tie = 0; guard_tie < 2; guard_tie++) begin
+      if (!guard_tie && lowest > 21)
+        continue;
+      for (int sign = 0; sign < 2; sign++) begin
+        segment.base_override[group] = {4{sticky_base(lowest, 1'(guard_tie), 1'(sign))}};
+        group++;
+      end
+    end
+  return segment;
+endfunction
 
 function automatic Segment crafted_segment(input int scale);
   Segment segment;
@@ -439,6 +493,13 @@ task automatic test_arith();
   queue_segment(make_segment(8'hc3, 2, 1, 1, -12, STYLE_WIDE));
   queue_segment(make_segment(8'hc4, 2, 1, 1, 14, STYLE_SMALL));
   queue_segment(make_segment(8'hc3, 1, 1, 1, 0, STYLE_SMALL));
+  wait_idle();
+
+  // sticky bit at the edge of the sticky limit
+  segment = sticky_segment();
+  queue_segment(segment);
+  if (segment.intermediate[0] != 128'h38)
+    fail($sformatf("model check intermediate of the sticky segment: %032x", segment.intermediate[0]));
   wait_idle();
   check_counters("arith");
 endtask
