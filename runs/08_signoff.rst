@@ -65,8 +65,14 @@ can show. The reset of ``pass_segment_last`` is lost in one (the register
 is reloaded before any beat that reads it), and the other makes an idle
 read of one weight bank that no column takes. The third is new with the
 stage-balance RTL. It holds bit 1 of the sticky limit of the adder's
-second operand at 1 (``fp32_adder.sv``, line 238), and the testbench
-lacks the base values that would show it.
+second operand at 1 (``fp32_adder.sv``, line 238). The base value is that
+operand in the up projection, and no base value was ever the smaller
+operand with its lowest set bit where the limit decides a rounding tie.
+Commit ``f0c31ce`` adds such cases to the arithmetic run for every bit
+position, both signs and all four lanes. The mutant then failed that run
+(``got bf800004 expected bf800005`` in lane 1), and a run of the mutant
+and coverage checks alone caught 30 of 30 and 18 of 20, with coverage
+unchanged.
 
 The two coverage points missed are the
 adder's overflow branch and one arm of its exponent classification, which
