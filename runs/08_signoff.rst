@@ -55,6 +55,12 @@ the command does not judge. Equivalence and the RTL check compared with
 The DRC deck ran on 103 of the die's 512 windows, as the command chooses
 them.
 
+``make signoff`` was then run in a clean checkout of ``3437271`` (the
+same RTL and flow) with a build folder of its own. It rebuilt the block
+from the sources to GDS, gave ``SIGNOFF PASS`` with all 17 recorded
+figures within their 2% (``record`` passed), and passed every project
+check, in 46 minutes on eight threads.
+
 The project's own checks passed on the same layout: scan shift through
 all 12 chains with 0 faults, the four-state reset check with 0 faults in
 1,241 checks, utilization 52.30%, SLVT share 0%, and every stage within
