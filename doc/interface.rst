@@ -265,7 +265,8 @@ Offset   Name         Access  Reset        Contents
 0x018    STALLS       RO      0            Snapshot, stall cycles
 0x01C    ERRORS       RO      0            Snapshot, [7:0] activation framing,
                                            [15:8] weight framing,
-                                           [23:16] base tag
+                                           [23:16] base tag,
+                                           [31:24] REQUANT_SATURATED
 0x020    ACTIVE       RO      0            Snapshot, configuration in use:
                                            CONTROL layout, [31] VALID
 =======  ===========  ======  ===========  ====================================
@@ -288,9 +289,12 @@ because the compute domain then holds no valid configuration.
 TOKENS and SEGMENTS count completed segments, a segment completing when the
 last result beat of its last pass leaves. STALLS counts the cycles in which
 a segment is in progress and no column starts a word. A segment is in
-progress from its first tile request until its last result beat leaves. The three error
-counts saturate at 255. All five live in the compute domain, wrap at 2^32
-where they do not saturate, and clear with the compute reset.
+progress from its first tile request until its last result beat leaves.
+REQUANT_SATURATED counts the intermediate values that the requantizer
+clamped to 448 of their sign, by the rule of section 6.4. The four error
+counts saturate at 255 and then hold. All six counts live in the compute
+domain, wrap at 2^32 where they do not saturate, and clear with the compute
+reset, not with the fabric reset.
 
 5.3 Configuration transfer
 --------------------------
@@ -311,7 +315,7 @@ the handshake are held idle while either domain is in reset.
 ------------------
 
 A read of TOKENS, SEGMENTS, STALLS, ERRORS or ACTIVE requests a snapshot
-from the compute domain. The compute side copies all five values into a
+from the compute domain. The compute side copies all five registers into a
 holding register with no reset in one cycle and acknowledges. The read
 completes with the requested value once the acknowledge arrives, after a
 few ``hclk`` cycles with ``ahb_hreadyout`` low. A read completes within
@@ -399,6 +403,14 @@ h[r] is requantized: multiplied by 2 to the power of the scale of section
 then, when its magnitude is above 448 or infinite, replaced by 448 of its
 sign. A NaN gives 0x7F. A zero, and a value that rounds to zero, keeps
 its sign.
+
+A value is clamped, and counted in ERRORS[31:24] (REQUANT_SATURATED), when
+it is not NaN and is either infinite or rounds to a magnitude above 448.
+After scaling, that is a finite magnitude above 464: 448 does not count,
+nor does 464, which lies halfway between 448 and 480 and rounds to even,
+to 448. 465, 480 and 512 count, and so does infinity of either sign. NaN
+never counts. Each of the 16 values h[0 to 15] of a token is requantized,
+and so counted, once per segment, whatever the number of output tiles.
 
 6.5 Up projection
 -----------------

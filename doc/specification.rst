@@ -159,6 +159,16 @@ the sum to FP32. A NaN operand is carried as a flag beside the datapath.
 The requantizer scales h by 2 to the power of the descriptor's scale plus
 SCALE_BIAS, rounds to E4M3 and saturates at 448.
 
+From release 1.1 the requantizer also flags each value that it clamps, by
+the rule of interface 6.4: not NaN, and infinite or above 464 after
+scaling. The flag is taken from the rounding stage itself (the infinity
+and exponent-overflow flags of stage 1, and a rounded magnitude above
+0x7E in stage 2), so that 464, which rounds to even to 448, is not
+counted, and it is registered with the code. The AHB registers count the
+flags in ERRORS[31:24] (REQUANT_SATURATED) beside the three error counts,
+saturating at 255, and clear the count with the compute reset. Section 14
+gives how the change was made on the routed block of release 1.0.
+
 5 Pipeline and latency
 ======================
 

@@ -223,6 +223,22 @@ def requantize(bits, scale):
     return sign | ((quantum + 10) << 3) | (q - 8)
 
 
+def requantize_saturates(bits, scale):
+    """True when requantize clamps the value: not NaN, and infinite or above 464 after scaling.
+
+    448 and 464 (which rounds to even, to 448) do not count; 465 does.
+    """
+    if fp32_is_nan(bits):
+        return False
+    if fp32_is_infinite(bits):
+        return True
+    magnitude = fp32_integer(bits)[1]
+    if magnitude == 0:
+        return False
+    q, quantum = round_nearest_even(magnitude, scale - 149, 4, -9)
+    return q != 0 and (quantum > 5 or (quantum == 5 and q > 14))
+
+
 def scale_bias_of(control):
     """Signed SCALE_BIAS from CONTROL[12:8]."""
     field = (control >> 8) & 0x1F
@@ -375,6 +391,13 @@ def intermediates(segment, scale_bias=0):
             for t in range(segment.tokens)]
 
 
+def saturations(segment, scale_bias=0):
+    """Intermediate values of a segment that the requantizer clamps (ERRORS[31:24] counts them)."""
+    scale = segment.scale + scale_bias
+    return sum(requantize_saturates(value, scale)
+               for t in range(segment.tokens) for value in down_projection(segment, t))
+
+
 def up_output(segment, intermediate, base, output):
     return fp32_add(base, chunk_sum(segment.up[output], intermediate))
 
@@ -440,6 +463,7 @@ class Transactions:
     activations: list
     results:     list
     tag_errors:  int
+    requant_saturated: int
 
 
 def run_block(segments, scale_bias=0, base_beats=None):
@@ -461,4 +485,5 @@ def run_block(segments, scale_bias=0, base_beats=None):
         activations=activation_stream(segments),
         results=results,
         tag_errors=min(tag_errors, 255),
+        requant_saturated=min(sum(saturations(segment, scale_bias) for segment in segments), 255),
     )

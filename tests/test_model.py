@@ -198,6 +198,42 @@ def test_requantize_against_grid():
         assert model.requantize(bits, scale) == reference_requantize(bits, scale), f"{bits:08x} {scale}"
 
 
+def reference_saturates(bits, scale):
+    """Counting rule of interface 6.4 on rationals: not NaN, and infinite or above 464."""
+    if model.fp32_is_nan(bits):
+        return False
+    if model.fp32_is_infinite(bits):
+        return True
+    return abs(model.fp32_value(bits) * Fraction(2) ** scale) > 464
+
+
+def test_saturation_count_rule():
+    # 448, 464 (rounds to even, to 448) and NaN do not count; 465, 480, 512 and infinity do
+    cases = [(448, False), (464, False), (465, True), (480, True), (512, True), (449, False), (463.5, False)]
+    for scale in (-9, -1, 0, 3, 20):
+        for value, counts in cases:
+            for sign in (0, 0x80000000):
+                bits = float_bits(float(value) / 2.0 ** scale) | sign
+                assert model.requantize_saturates(bits, scale) == counts, f"{value} {scale}"
+                assert model.requantize_saturates(bits, scale) == reference_saturates(bits, scale)
+    for bits in (0x7F800000, 0xFF800000):
+        assert model.requantize_saturates(bits, -48)
+    for bits in (0x7FC00000, 0xFFC00001, 0x7F800001):
+        assert not model.requantize_saturates(bits, 46)
+
+
+def test_saturation_against_rationals():
+    rng = random.Random(14)
+    for _ in range(3000):
+        scale = rng.randint(-48, 46)
+        exponent = 127 + rng.randint(5, 11) - scale
+        bits = rng.getrandbits(1) << 31 | exponent << 23 | rng.getrandbits(rng.choice([1, 3, 6, 23])) << rng.randrange(0, 20) & 0x7FFFFF
+        counted = model.requantize_saturates(bits, scale)
+        assert counted == reference_saturates(bits, scale), f"{bits:08x} {scale}"
+        if counted:
+            assert model.requantize(bits, scale) & 0x7F == model.E4M3_MAX
+
+
 def test_e4m3_round_trip():
     for byte in range(256):
         value = model.e4m3_value(byte)
