@@ -176,7 +176,7 @@ do-eco-fault:
 # read in place of ORFS's 6_1_fill (a copy of 5_route.odb, since
 # USE_FILL is off), and the GDS is merged with the cells' layouts. The
 # DEF goes last, since it stands for the whole stage.
-$(FINAL_DIR)/$(LAYOUT_TOP).def: $(LAYOUT_DIR)/5_4_eco.odb build/stamps/final.md5
+define FINAL_RECIPE
 	rm -f $(LAYOUT_DIR)/6_* $(FINAL_DIR)/*
 	cp $(LAYOUT_DIR)/5_4_eco.odb $(LAYOUT_DIR)/6_1_fill.odb
 	cp $(LAYOUT_DIR)/5_4_eco.sdc $(LAYOUT_DIR)/6_1_fill.sdc
@@ -186,8 +186,18 @@ $(FINAL_DIR)/$(LAYOUT_TOP).def: $(LAYOUT_DIR)/5_4_eco.odb build/stamps/final.md5
 	cp $(LAYOUT_DIR)/6_final.gds  $(FINAL_DIR)/$(LAYOUT_TOP).gds
 	cp $(LAYOUT_DIR)/6_final.v    $(FINAL_DIR)/$(LAYOUT_TOP).v
 	cp $(LAYOUT_DIR)/6_final.spef $(FINAL_DIR)/$(LAYOUT_TOP).spef
-	cp $(LAYOUT_DIR)/6_final.def  $@
+	cp $(LAYOUT_DIR)/6_final.def  $(FINAL_DIR)/$(LAYOUT_TOP).def
 	cat $(LAYOUT_DIR)/reports/6_final_slack.rpt
+endef
+
+$(FINAL_DIR)/$(LAYOUT_TOP).def: $(LAYOUT_DIR)/5_4_eco.odb build/stamps/final.md5
+	$(FINAL_RECIPE)
+
+# The final stage alone, on whatever 5_4_eco.odb the folder holds (for
+# the ECO of release 1.1, whose earlier stages are those of release 1.0)
+.PHONY: do-final
+do-final:
+	$(FINAL_RECIPE)
 
 # ======================================================================
 # Hand-off views
