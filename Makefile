@@ -17,6 +17,12 @@ SHELL := /bin/bash
 # only when they differ.
 STAMP_synth = design.json $(DESIGN_FILES) constraints/func.sdc tools/synth.tcl tools/synthesis.mk COLUMNS=$(COLUMNS)
 
+# Release 1.1: the patched copy and its synthesis
+ECO_PATCHES      = $(sort $(wildcard eco/*.patch))
+STAMP_eco_src    = design.json scripts/eco_source.py $(ECO_PATCHES) \
+                   $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*/*.sv tb/*/*.txt))
+STAMP_eco_synth  = $(STAMP_synth) tools/eco.mk
+
 build/stamps/%.md5: FORCE
 	@mkdir -p $(@D)
 	@for item in $(STAMP_$*); do \
@@ -32,11 +38,25 @@ include tools/simulation.mk
 include tools/equivalence.mk
 include tools/layout.mk
 include tools/checks.mk
+include tools/eco.mk
 
 SIGNOFF_CONFIG ?= signoff/padauk_lora.toml
 SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES  ?= 4
 PLACED_DEF     ?= build/place/padauk_lora.place.def
+
+# ----------------------------------------------------------------------
+# Release 1.1: patched copy of the sources
+# ----------------------------------------------------------------------
+
+# Every RTL and testbench change of release 1.1 is a patch under eco/,
+# applied to a copy in build/eco/src, so that the sources of release 1.0
+# stay as they are
+build/eco/src/design.json: build/stamps/eco_src.md5
+	python3 scripts/eco_source.py --out build/eco/src $(ECO_PATCHES)
+
+.PHONY: eco-src
+eco-src: build/eco/src/design.json
 
 # ----------------------------------------------------------------------
 # Tests
