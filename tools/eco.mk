@@ -12,7 +12,15 @@ ECO_SYNTH_DIR     := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/padauk_lora.v
 ECO_DESIGN_FILES  := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(DESIGN_FILES))
 
-$(ECO_SYNTH_NETLIST): $(ECO_SRC)/design.json build/stamps/eco_synth.md5
+# The stamp is taken after the patched copy is written, and the netlist
+# is redone when the patched RTL's content changes, not when the copy is
+# written again
+STAMP_eco_synth = $(ECO_DESIGN_FILES) constraints/func.sdc tools/synth.tcl tools/synthesis.mk \
+                  COLUMNS=$(COLUMNS) SYNTH_VT=$(SYNTH_VT)
+
+build/stamps/eco_synth.md5: $(ECO_SRC)/design.json
+
+$(ECO_SYNTH_NETLIST): build/stamps/eco_synth.md5
 	rm -rf $(ECO_SYNTH_DIR)
 	mkdir -p $(ECO_SYNTH_DIR)
 	PLATFORM_DIR='$(PLATFORM_DIR)' \
@@ -57,7 +65,11 @@ ECO_FUNCTIONAL_REPAIR ?= -hold_missed_only -sequence buffer -skip_last_gasp -ski
 STAMP_eco_layout  = flow/eco.tcl flow/eco_functional.tcl flow/clock_report.tcl tools/eco.mk \
                     ECO_FUNCTIONAL_REPAIR=$(ECO_FUNCTIONAL_REPAIR)
 
-$(ECO_CONES): $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) eco/registers.txt scripts/eco_cones.py
+STAMP_eco_cones = $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) eco/registers.txt scripts/eco_cones.py
+
+build/stamps/eco_cones.md5: $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST)
+
+$(ECO_CONES): build/stamps/eco_cones.md5
 	python3 scripts/eco_cones.py --new $(ECO_SYNTH_NETLIST) --old $(SYNTH_NETLIST) \
 	  --registers eco/registers.txt --tcl $@ --report $(ECO_DIR)/cones.rpt
 
@@ -80,3 +92,13 @@ $(ECO_FINAL)/$(LAYOUT_TOP).def: $(ECO_PLACE)/5_4_eco.odb build/stamps/final.md5
 .PHONY: eco-layout eco-final
 eco-layout: $(ECO_PLACE)/5_4_eco.odb
 eco-final: $(ECO_FINAL)/$(LAYOUT_TOP).def
+
+# Clock arrival of the new registers against the mean, on the final
+# database of the ECO
+.PHONY: eco-clock do-eco-clock
+eco-clock: $(ECO_FINAL)/$(LAYOUT_TOP).def
+	$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_PLACE) do-eco-clock
+
+do-eco-clock:
+	$(LAYOUT_LATE) RUN_SCRIPT=$(abspath flow/eco_clock_report.tcl) RUN_LOG_NAME_STEM=6_eco_clock run
+	test -s $(LAYOUT_DIR)/reports/6_eco_clock.rpt

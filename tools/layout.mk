@@ -218,7 +218,7 @@ VIEWS_FLOW = $(LAYOUT_FLOW) \
   VIEWS_SDC=$(abspath $(VIEWS_DIR))/$(LAYOUT_TOP)_func.sdc \
   RUN_SCRIPT=$(abspath flow/views.tcl)
 
-$(VIEWS_DIR)/$(LAYOUT_TOP).lef: $(FINAL_DIR)/$(LAYOUT_TOP).def build/stamps/views.md5
+define VIEWS_RECIPE
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
 	for mode in $(VIEWS_MODES); do \
@@ -233,7 +233,17 @@ $(VIEWS_DIR)/$(LAYOUT_TOP).lef: $(FINAL_DIR)/$(LAYOUT_TOP).def build/stamps/view
 	  cp $(FINAL_DIR)/$(LAYOUT_TOP).spef $(VIEWS_DIR)/$(LAYOUT_TOP)_$$corner.spef; \
 	done
 	cp $(FINAL_DIR)/$(LAYOUT_TOP).gds $(FINAL_DIR)/$(LAYOUT_TOP).v $(VIEWS_DIR)
-	test -s $@
+	test -s $(VIEWS_DIR)/$(LAYOUT_TOP).lef
+endef
+
+$(VIEWS_DIR)/$(LAYOUT_TOP).lef: $(FINAL_DIR)/$(LAYOUT_TOP).def build/stamps/views.md5
+	$(VIEWS_RECIPE)
+
+# The views alone, from whatever final database the folder holds (for
+# the ECO of release 1.1)
+.PHONY: do-views
+do-views:
+	$(VIEWS_RECIPE)
 
 # ======================================================================
 # Pictures
