@@ -372,9 +372,10 @@ foreach item $swept {
 # Scan chains
 # ======================================================================
 
-# The new registers of each module join the chain of clk that passes
-# nearest to them, spliced in ahead of that chain's nearest flop. The
-# chain table of release 1.0 is rewritten with them.
+# Each new register is spliced into a chain of clk ahead of the nearest
+# flop of that chain. A chain takes at most eight, so that the compute
+# chains of 1,065 and 1,066 flops stay within 1% of each other's length.
+# The chain table of release 1.0 is rewritten with them.
 set chain_file [open $::env(ECO_CHAINS_IN)]
 set chain_text [read $chain_file]
 close $chain_file
@@ -394,86 +395,47 @@ foreach line [split $chain_text \n] {
   }
 }
 
-set groups [dict create]
+set per_chain_limit 8
+set taken [dict create]
 foreach inst $new_flops {
-  set name [$inst getName]
-  dict lappend groups [string range $name 0 [expr {[string last . $name] - 1}]] $inst
-}
-
-dict for {module members} $groups {
-  set sum_x 0
-  set sum_y 0
-  foreach inst $members {
-    lassign [center_of $inst] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set x [expr {$sum_x / [llength $members]}]
-  set y [expr {$sum_y / [llength $members]}]
-
-  # Nearest flop of a chain of clk, and the link into it
+  lassign [center_of $inst] x y
   set best_chain ""
-  set best_position 0
   set best_distance 1e30
   foreach index $chain_order {
-    if {[dict get $chains $index clock] ne "clk"} {
+    if {[dict get $chains $index clock] ne "clk" || ([dict exists $taken $index] && [dict get $taken $index] >= $per_chain_limit)} {
       continue
     }
-    set position 0
     foreach flop_name [dict get $chains $index flops] {
-      set flop [$block findInst $flop_name]
-      if {$flop ne "NULL"} {
-        lassign [center_of $flop] fx fy
-        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-        if {$distance < $best_distance} {
-          set best_distance $distance
-          set best_chain $index
-          set best_position $position
-        }
+      set flop [$block findInst [string map {[ \\[ ] \\]} $flop_name]]
+      if {$flop eq "NULL"} {
+        continue
       }
-      incr position
-    }
-  }
-  set flops [dict get $chains $best_chain flops]
-  set next  [$block findInst [lindex $flops $best_position]]
-  set link  [[$next findITerm SI] getNet]
-
-  # Members in a nearest-neighbour walk that ends beside the next flop
-  lassign [center_of $next] px py
-  set order {}
-  set left $members
-  while {[llength $left] > 0} {
-    set pick 0
-    set pick_distance 1e30
-    for {set k 0} {$k < [llength $left]} {incr k} {
-      lassign [center_of [lindex $left $k]] mx my
-      set distance [expr {abs($mx - $px) + abs($my - $py)}]
-      if {$distance < $pick_distance} {
-        set pick_distance $distance
-        set pick $k
+      lassign [center_of $flop] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best_chain $index
+        set best_name $flop_name
+        set next $flop
       }
     }
-    set inst [lindex $left $pick]
-    set order [linsert $order 0 $inst]
-    set left [lreplace $left $pick $pick]
-    lassign [center_of $inst] px py
+  }
+  if {$best_chain eq ""} {
+    utl::error FLW 968 "ECO: no chain of clk can take [$inst getName]."
   }
 
-  set source $link
-  foreach inst $order {
-    [$inst findITerm SI] connect $source
-    set source [[$inst findITerm QN] getNet]
-  }
+  [$inst findITerm SI] connect [[$next findITerm SI] getNet]
   [$next findITerm SI] disconnect
-  [$next findITerm SI] connect $source
+  [$next findITerm SI] connect [[$inst findITerm QN] getNet]
 
-  set names [lmap inst $order {string map {\\ {}} [$inst getName]}]
+  set name [string map {\\ {}} [$inst getName]]
   dict with chains $best_chain {
-    set flops  [linsert $flops $best_position {*}$names]
-    set parity [expr {($parity + [llength $names]) % 2}]
+    set flops  [linsert $flops [lsearch -exact $flops $best_name] $name]
+    set parity [expr {($parity + 1) % 2}]
   }
-  lappend report_lines [format "Scan: %d registers of %s into chain %s ahead of %s (%.2f um away)" \
-    [llength $names] $module $best_chain [$next getName] [expr {double($best_distance) / $dbu}]]
+  dict incr taken $best_chain
+  lappend report_lines [format "Scan: %s into chain %s ahead of %s (%.2f um away)" \
+    $name $best_chain $best_name [expr {double($best_distance) / $dbu}]]
 }
 
 set chain_file [open $::env(ECO_CHAINS_OUT) w]

@@ -173,8 +173,13 @@ def read_def(path):
             continue
         connections = []
         layers = set()
+        wiring = False
         for index, word in enumerate(words):
-            if word == "(" and index + 3 < len(words) and words[index + 3] == ")":
+            # Connections stand ahead of the first option; the points of a
+            # routed DEF's wires follow it
+            if word == "+":
+                wiring = True
+            if not wiring and word == "(" and index + 3 < len(words) and words[index + 3] == ")":
                 connections.append((words[index + 1].replace("\\", ""), words[index + 2]))
             elif word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
                 if re.match(r"M\d+$", words[index + 1]):
@@ -600,6 +605,7 @@ def main():
     parser.add_argument("--def", dest="def_file", default="build/place/padauk_lora.place.def")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--chains", default="build/place/scan_chains.txt")
+    parser.add_argument("--routed", action="store_true", help="a routed layout: placement utilization is not judged")
     parser.add_argument("--platform", default=platform)
     args = parser.parse_args()
 
@@ -631,7 +637,10 @@ def main():
 
     checks = Checks()
     check_outline(checks, design, config, core)
-    check_utilization(checks, design, config, masters, core)
+    if args.routed:
+        print("SKIP  utilization: the planned 52%% holds for placement; on a routed layout make utilization judges the figure")
+    else:
+        check_utilization(checks, design, config, masters, core)
     placed = check_macros(checks, design, config, masters, core)
     if placed:
         check_pins(checks, design, *placed)

@@ -173,4 +173,69 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [frozen]
 start  = "build/final/padauk_lora.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# -- except list, written by scripts/eco_frozen.py from the ECO's edits --
+except = [
+  # 17 new registers of the ECO, scan flops on ungated leaves of the clk tree (clock_tree counts a new sink)
+  "partials.requant.saturated_out$_DFF_P_",
+  "registers.error_hold[24]$_DFFE_PP_",
+  "registers.error_hold[25]$_DFFE_PP_",
+  "registers.error_hold[26]$_DFFE_PP_",
+  "registers.error_hold[27]$_DFFE_PP_",
+  "registers.error_hold[28]$_DFFE_PP_",
+  "registers.error_hold[29]$_DFFE_PP_",
+  "registers.error_hold[30]$_DFFE_PP_",
+  "registers.error_hold[31]$_DFFE_PP_",
+  "registers.saturation_count[0]$_DFFE_PP_",
+  "registers.saturation_count[1]$_DFFE_PP_",
+  "registers.saturation_count[2]$_DFFE_PP_",
+  "registers.saturation_count[3]$_DFFE_PP_",
+  "registers.saturation_count[4]$_DFFE_PP_",
+  "registers.saturation_count[5]$_DFFE_PP_",
+  "registers.saturation_count[6]$_DFFE_PP_",
+  "registers.saturation_count[7]$_DFFE_PP_",
+  # 18 gates of release 1.0's cones that drive nothing once the new cones are in (placement counts a removed cell)
+  "registers._1369_",
+  "registers._1374_",
+  "registers._1379_",
+  "registers._1384_",
+  "registers._1389_",
+  "registers._1394_",
+  "registers._1399_",
+  "registers._1403_",
+  "registers._1368_",
+  "registers._1373_",
+  "registers._1378_",
+  "registers._1383_",
+  "registers._1388_",
+  "registers._1393_",
+  "registers._1398_",
+  "registers._1401_",
+  "rebuffer6638",
+  "registers._1400_",
+]
+# -- end of the except list --
 reason = "release 1.1 is a functional ECO on the routed block of release 1.0, whose views are with the top level"
+
+# ----------------------------------------------------------------------
+# Targets of the ECO
+# ----------------------------------------------------------------------
+
+# Specification 14.4 derives the bounds: 188 cells of the patch's cones
+# and registers with a fifth more for repair buffers, 17 gates of 1.0's
+# cones that only the changed bits read with a repair buffer behind each,
+# and the 360 nets of the trial ECO with a quarter more
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 226
+
+[[goal]]
+figure = "cells_removed"
+max    = 34
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 450
