@@ -66,7 +66,7 @@ ECO_NAMES = build/eco/place/reports/5_4_eco_functional_names.txt
 eco-frozen-list: eco-layout
 	python3 scripts/eco_frozen.py --names $(ECO_NAMES) --config $(ECO_CONFIG)
 
-eco-frozen-check: eco-layout
+eco-frozen-check:
 	python3 scripts/eco_frozen.py --names $(ECO_NAMES) --config $(ECO_CONFIG) --check
 
 # ----------------------------------------------------------------------
@@ -117,14 +117,21 @@ SIGNOFF_FULL_CORES ?= 8
 SIGNOFF_FLAGS      ?=
 OWN_CHECKS         := floorplan-check scan-shift reset-check utilization slvt-share stage-slack
 
+# Each own check on the ECO layout, as eco-CHECK
+ECO_OWN_CHECKS := $(OWN_CHECKS:%=eco-%) eco-frozen-check
+
+.PHONY: $(OWN_CHECKS:%=eco-%)
+$(OWN_CHECKS:%=eco-%): eco-%: eco-src
+	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)
+
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory eco-final eco-clock
 	@status=0; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_FLAGS) --out build/signoff-eco || status=1; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(ECO_OWN_CHECKS); do \
 	  echo "==== $$check"; \
-	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "==== $$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check || { echo "==== $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 

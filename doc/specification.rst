@@ -815,3 +815,128 @@ The RTL is frozen at commit ``8b2d5a4``, the stage-balance change that
 followed the first routed pass. The outline of section 9.1 was fixed from
 the routed design of that RTL. A later RTL change needs a reason from a
 report, a review or a failing test, and names it.
+
+14 Release 1.1: saturation count by ECO
+=======================================
+
+Release 1.1 adds REQUANT_SATURATED in ERRORS[31:24] (interface 5.2 and
+6.4) as a functional ECO on the routed block of release 1.0, because the
+views of 1.0 are already with the top level. The RTL, scripts and settings
+of 1.0 are not changed, and ``make signoff-1.0`` still rebuilds its routed
+DEF (MD5 ``c68fbaa5b1871701121d6989aab573ed``, runs 14 and 15). Every RTL
+and testbench change is a patch under ``eco/``, which ``make eco-src``
+applies to a copy in ``build/eco/src``.
+
+14.1 Logic
+----------
+
+The requantizer registers a saturation flag beside its code. The flag is
+set for a valid value that is not NaN and is infinite, has a scaled
+exponent field of 16 or more, or rounds to a magnitude above 0x7E. It
+travels to the AHB registers, where ``saturation_count`` counts it,
+saturating at 255 and cleared with the compute reset, and the snapshot
+holding register gains ``error_hold[31:24]``. ERRORS then reads the whole
+holding register. The registers of the change are listed below.
+
+===============================  ========  =====================================
+Registers                        Count     Change
+===============================  ========  =====================================
+``partials.requant``             1         new: ``saturated_out``
+``saturated_out``
+``registers.saturation_count``   8         new: the count
+``registers.error_hold[31:24]``  8         new: the count's snapshot
+``registers.snapshot_data``      8         changed: ERRORS now selects
+``[31:24]``                                ``error_hold[31:24]`` instead of 0
+===============================  ========  =====================================
+
+14.2 Cones
+----------
+
+The patched RTL is synthesized with the script and settings of 1.0.
+``scripts/eco_cones.py`` takes the new registers from a comparison of the
+two netlists and the changed ones from ``eco/registers.txt``, and follows
+each register's D input back through combinational cells to registers,
+clock gates and ports. Register and port names agree between the
+netlists, while gate and net names do not, so the cone cells are copied
+under new names (``eco11_*``) and each cone end is found in the database
+by the register or port that drives it. A port end is taken at the output
+of the port's input buffer, so that every port keeps a single buffer load.
+
+The 25 cones hold 171 cells once shared cells are counted once: 36 for the
+flag (the rounding of stage 2 is copied), 19 to 21 for each count bit, 9
+for each holding bit and 39 to 44 for each snapshot bit, which copies the
+address decode and the snapshot enable. They end on 67 registers and 15
+ports (the AHB address, control and ``hresetn``). In the netlist of 1.0,
+17 of the 83 cells in the old snapshot cones are read by nothing else, and
+these, with one repair buffer that the layout added among them, are the
+18 gates that the ECO sweeps.
+
+14.3 Placement, clock and scan
+------------------------------
+
+``flow/eco_functional.tcl`` builds the cones into a copy of 1.0's final
+database. It is sourced by the ECO stage of the flow
+(``flow/eco.tcl``), which locks every cell of 1.0 for legalization and
+routes again only the nets whose pins changed. Each new register is a
+scan flop placed at the middle of the registers of its own module that
+``eco/registers.txt`` names as its siblings: the flag beside the
+requantizer's code register, the count beside ``tag_error_count`` and the
+holding bits beside ``error_hold[23:0]``. Cone cells start at the middle
+of the pins that they connect, and legalization places them in the free
+sites nearest to that point.
+
+Each new register is clocked from the nearest ungated leaf of the ``clk``
+tree. The leaves are found by query: nets reached from ``clk`` through
+buffers alone that clock registers, which leaves out clock-gate outputs,
+the SRAM branch (``sram_clock_*``) and the ``hclk`` tree. The tree itself
+is not rebuilt. The ECO's clock report gives each new register's arrival
+against the mean of the ``clk`` registers. In the trial ECO (run 16) the
+largest offset was 7.3 ps at FF, against the 30 ps that section 10.3
+allows at port registers.
+
+Each new register is spliced into a chain of ``clk`` (chains 0 to 10)
+ahead of the nearest flop of that chain. A chain takes at most eight, so
+that the compute chains stay within 1% of each other's length, as the
+floorplan check requires of the chains of section 11.1. In
+run 16 chains 0 and 1 took eight each and chain 2 took one, giving
+chains of 1,065 to 1,073 flops. The chain table of 1.0 is rewritten with
+the new flops, and the scan shift check reads the new table.
+
+The repair after the edits buffers only (``-sequence buffer``), moves no
+cell and leaves the clock tree as it is. In run 16 the new flag path
+from the requantizer at the west edge to the count in the south-east
+corner missed setup by 86.4 ps on its first estimate, and one buffer from
+the design repair mended it.
+
+14.4 Targets
+------------
+
+The ECO's own sign-off configuration, ``signoff/padauk_lora_eco.toml``,
+includes the same locked limits as release 1.0. Its ``[frozen]`` table
+starts from 1.0's routed DEF and keeps ports, pins, pin order, outline,
+placement and clock tree. The added registers and the swept gates are its
+exceptions, written from the ECO's own list by ``scripts/eco_frozen.py``.
+Its goals are derived below.
+
+==================  ========  ==================================================
+Figure              Bound     Derivation
+==================  ========  ==================================================
+``cells_moved``     0         Every cell of 1.0 stays where it is
+``cells_added``     226       188 cells of the patch's cones and registers, and
+                              a fifth more for repair buffers
+``cells_removed``   34        17 gates of 1.0's cones that only the changed bits
+                              read, with one repair buffer behind each
+``nets_rerouted``   450       360 nets in the trial ECO (run 16), touched nets
+                              and the neighbours that the router moved, and a
+                              quarter more
+==================  ========  ==================================================
+
+14.5 Build
+----------
+
+``make signoff`` builds 1.0's layout, the patched copy and its synthesis,
+the cone file and the ECO in ``build/eco``, and then signs off the ECO
+configuration and runs every project check on the ECO layout. Each ECO
+step is redone when the content of its inputs changes, and 1.0's stages
+and stamps in ``build/place`` are never touched. ``make signoff-1.0``
+keeps the sign-off of 1.0 on its own layout.

@@ -217,6 +217,77 @@ except = [
 reason = "release 1.1 is a functional ECO on the routed block of release 1.0, whose views are with the top level"
 
 # ----------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------
+
+# Each of the project's own checks beside the command, as run on the ECO
+# layout (tools/checks.mk and the Makefile's eco- targets), is seen to
+# fail once on a damaged input. The build steps
+# damage the copy's built files by relative paths, and needs lists what
+# each command reads, for copies of a build past 3 GB.
+
+# stage-slack: ten times the capacitance on the nets into the stage-8
+# registers in the SPEF
+[[fault]]
+name    = "stage_slowed"
+build   = "python3 tests/faults/slow_stage_spef.py build/eco/final/padauk_lora.spef"
+command = "make eco-stage-slack"
+says    = "above the worst stage 8 (limit 65 ps)"
+needs   = ["build/eco/final/padauk_lora.def", "build/eco/final/padauk_lora.spef"]
+
+# utilization: every SDFHx1 of the routed DEF upsized to SDFHx4
+[[fault]]
+name    = "flops_upsized"
+build   = "python3 tests/faults/upsize_scan_flops.py build/eco/final/padauk_lora.def"
+command = "make eco-utilization"
+says    = "lies outside 52 +/- 1%"
+needs   = ["build/eco/final/padauk_lora.def"]
+
+# slvt-share: SLVT twins for the RVT inverters, buffers and two-input
+# gates of the routed DEF
+[[fault]]
+name    = "slvt_swapped"
+build   = "python3 tests/faults/swap_slvt.py build/eco/final/padauk_lora.def"
+command = "make eco-slvt-share"
+says    = "slvt_share: FAIL SLVT share"
+needs   = ["build/eco/final/padauk_lora.def"]
+
+# scan-shift: the scan input of the 501st flop of chain 3 tied to 0 in the
+# routed netlist
+[[fault]]
+name    = "scan_link_cut"
+build   = "python3 tests/faults/cut_scan_link.py build/eco/final/padauk_lora.v build/eco/place/scan_chains.txt"
+command = "make eco-scan-shift"
+says    = "scan_shift: chain 3 after"
+needs   = ["build/eco/final/padauk_lora.v", "build/eco/place/scan_chains.txt", "build/eco/checks/cells/*.v"]
+
+# reset-check: the stage-9 chunk sum of the FP32 adder without its reset
+# in the RTL
+[[fault]]
+name    = "reset_removed"
+patch   = "tests/faults/reset_removed.patch"
+command = "make eco-reset-check"
+says    = "fp32_adder.sum_9 is ffffffff after reset"
+needs   = ["build/eco/checks/cells/*.v"]
+
+# floorplan-check: the east activation bank of the routed DEF mirrored
+# from N to FN, its pins turned away from the channel
+[[fault]]
+name    = "macro_mirrored"
+build   = "python3 tests/faults/mirror_macro.py build/eco/final/padauk_lora.def"
+command = "make eco-floorplan-check"
+says    = "activations.banks[1].ring.u_macro (pins east) do not face each other"
+needs   = ["build/eco/final/padauk_lora.def", "build/eco/place/scan_chains.txt"]
+
+# eco-frozen-check: the last swept gate dropped from the ECO's list of
+# names, so that the committed except list no longer follows the edits
+[[fault]]
+name    = "except_list_stale"
+build   = "python3 tests/faults/drop_eco_name.py build/eco/place/reports/5_4_eco_functional_names.txt"
+command = "make eco-frozen-check"
+says    = "differs from the ECO's edits"
+
+# ----------------------------------------------------------------------
 # Targets of the ECO
 # ----------------------------------------------------------------------
 
