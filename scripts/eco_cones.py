@@ -202,7 +202,9 @@ def main():
         master, pins = new_instances[cell]
         connections = " ".join(f"{pin} {tcl_word(net_of(net))}" for pin, net in sorted(pins.items())
                                if pin not in OUTPUT_PINS or net in read)
-        lines.append(f"  {{{PREFIX}{cell.strip('_')} {master} {{{connections}}}}}")
+        # Brackets of a module's array index would read as a bus bit in a DEF
+        copy = PREFIX + re.sub(r"[\[\]]", "_", cell.strip("_"))
+        lines.append(f"  {{{copy} {master} {{{connections}}}}}")
     lines.append("}")
     lines.append("set eco_ends {")
     for net, (kind, name, pin) in sorted(ends.items()):
