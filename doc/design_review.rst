@@ -15,7 +15,9 @@ by working concrete cases through it and recomputing its budgets. Each
 fault found is listed with its failing case (DR-1 to DR-13). Five further
 cases (DR-14 to DR-18) came from a second reading of the plan against the
 requirements. DR-17 (counters in a compute reset) and DR-18 (latency)
-changed the specification. A case is serious where it gives a wrong
+changed the specification. DR-19 to DR-25 are the faults found in the
+plan of release 1.1, the saturation count made as an ECO on the routed
+block of release 1.0 (specification, section 14). A case is serious where it gives a wrong
 result, a stall or a missed target, and lesser otherwise. A row is closed
 when the test or run named in it has passed on the design as it stands,
 and the status names that run.
@@ -211,3 +213,74 @@ The findings are listed in the following table.
      - latency measured on every result beat of every run, 13 cycles at
        four columns and 14 on the two-column build
      - closed, run 05
+   * - DR-19
+     - A count of values above 448 before rounding takes 449 to 464, which
+       round to 448 and are not clamped. The stage-1 overflow flag alone
+       misses 465 to 511, which round up past 0x7E. NaN has the exponent
+       field of infinity and was counted by a test of that field.
+     - serious
+     - The flag is set for a value that is not NaN and is infinite, has a
+       scaled field of 16 or more, or rounds to a magnitude above 0x7E
+       (interface, section 6.4).
+     - model tests test_saturation_count_rule and
+       test_saturation_against_rationals, +test=arith (448, 464, 465,
+       480, 512, NaN at eight scales), hand mutants of the rule
+     - closed, run 17
+   * - DR-20
+     - Sweeping the dead gates of the old cones removes cells of 1.0, and
+       each added register is a new sink of the clock tree, so a frozen
+       table that keeps placement and clock tree fails on every one of them
+       (18 and 17 changes in the first trial).
+     - lesser
+     - The added registers and the swept gates are the table's exceptions,
+       written from the ECO's own list. eco-frozen-check fails when the
+       committed list differs from the edits.
+     - frozen, faults (except_list_stale)
+     - closed, run 17
+   * - DR-21
+     - A new register clocked from its neighbour's net can land behind a
+       clock gate, on the SRAM branch, which arrives 50 ps early, or on the
+       ``hclk`` tree, and so miss hold or change clock.
+     - serious
+     - Leaves are found by query from ``clk`` through buffers alone, with
+       clock-gate outputs and the SRAM branch left out, and each new
+       register's arrival is reported against the mean.
+     - ECO clock report (largest offset 7.3 ps), equiv (clocks), clocks,
+       slack
+     - closed, run 17
+   * - DR-22
+     - The detailed router also moves neighbours and clock trunks (36 nets
+       beyond the 322 touched in the trial), so a bound on rerouted nets
+       taken from the touched nets alone fails, and the insertion delay of
+       1.0's views no longer holds.
+     - lesser
+     - nets_rerouted is bounded from the trial ECO's sign-off figure (360),
+       and insertion delay and skew are measured again on the ECO layout
+       and given to the insertion check of ``make handoff``.
+     - goals, clocks, views-check of the ECO's views
+     - closed, run 17
+   * - DR-23
+     - The top-level bench already has the sign-off command's maximum of
+       twelve runs, so the new tests as a run of their own make the
+       configuration invalid.
+     - lesser
+     - The tests join the arith, compute_reset, fabric_reset and ahb runs.
+     - bench, 12 runs
+     - closed, run 17
+   * - DR-24
+     - Seventeen new registers spliced into the one chain that passes
+       nearest make it 1,082 flops against 1,065, outside the chains'
+       1% balance.
+     - lesser
+     - Each register goes ahead of the nearest flop of a clk chain, at most
+       eight to a chain (1,065 to 1,073 flops).
+     - floorplan-check, scan-shift on the ECO layout
+     - closed, run 17
+   * - DR-25
+     - A copied cell of an array module kept the brackets of its index, which
+       a DEF reads as a bus bit, so extraction left its nets without
+       parasitics.
+     - serious
+     - The copies take plain names (``eco11_columns_1_.adder._1280``).
+     - parasitics
+     - closed, run 17
