@@ -102,3 +102,12 @@ eco-clock: $(ECO_FINAL)/$(LAYOUT_TOP).def
 do-eco-clock:
 	$(LAYOUT_LATE) RUN_SCRIPT=$(abspath flow/eco_clock_report.tcl) RUN_LOG_NAME_STEM=6_eco_clock run
 	test -s $(LAYOUT_DIR)/reports/6_eco_clock.rpt
+
+# Layout picture of the ECO's routed block, drawn as route-picture draws 1.0's
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL)/$(LAYOUT_TOP).png
+
+$(ECO_FINAL)/$(LAYOUT_TOP).png: $(ECO_FINAL)/$(LAYOUT_TOP).def flow/route_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ PLATFORM_DIR=$(LAYOUT_PLATFORM) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/route_picture.tcl \
+	  > $(ECO_PLACE)/logs/route_picture.log 2>&1
