@@ -25,8 +25,9 @@ measured figure below names the run that measured it.
 2 Hand-off views
 ================
 
-``make handoff`` writes the views of the signed-off build to
-``build/views``, together with ``MANIFEST.txt``, which lists each file with its
+``make handoff-1.0`` writes the views of release 1.0 to
+``build/views``, and ``make handoff`` those of release 1.1 (section 2.1)
+to ``build/eco/views``, each together with ``MANIFEST.txt``, which lists each file with its
 checksum and the commit and run that built it. The top level should take
 only views that a manifest lists, and check their checksums. The files are
 listed below.
@@ -52,6 +53,38 @@ File                        Contents
 
 Timing arcs that pass through an SRAM rest on typical-only macro views
 derated by 10%, and are estimates.
+
+2.1 Release 1.1
+---------------
+
+Release 1.1 adds REQUANT_SATURATED in ERRORS[31:24] (interface, section
+5.2) as an ECO on the routed block of release 1.0, and ``make handoff``
+writes its views to ``build/eco/views``. The pins, the LEF, the outline
+and the supply are those of 1.0: the LEF of 1.1 is byte for byte that of
+1.0, which ``make handoff`` confirms. The ports and every other register
+and behaviour are unchanged. The views that the top level must take again
+are listed below.
+
+==========================  ==================================================
+File                        Why it changed
+==========================  ==================================================
+``padauk_lora.v``           189 cells added and 18 removed by the ECO
+``padauk_lora_slow.lib``,   Arcs of the changed netlist, and the mean clock
+``padauk_lora_fast.lib``    arrival moved by 0.1 ps
+``padauk_lora_slow.spef``,  Extracted again after 360 nets were routed again
+``padauk_lora_fast.spef``
+``padauk_lora_func.sdc``,   The reference register of the port delays is the
+``padauk_lora_shift.sdc``   one nearest the new mean arrival
+``padauk_lora.gds``         The new cells and wires
+==========================  ==================================================
+
+The clock figures of section 5.2 hold for 1.1 within 0.1 ps. On the
+layout of run 17 the ``clk`` mean is 291.9 ps at SS and 180.8 ps at FF, the
+port registers lie within -8.7 to +8.9 ps of it at SS and -6.1 to
++10.9 ps at FF, and the views give the same insertion delay as those of
+1.0, 285.2 ps at SS and 187.9 ps at FF. The seventeen new registers are
+clocked from ungated leaves of the existing tree, within 7.2 ps of the
+mean.
 
 3 Pins
 ======
