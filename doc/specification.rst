@@ -890,20 +890,20 @@ tree. The leaves are found by query: nets reached from ``clk`` through
 buffers alone that clock registers, which leaves out clock-gate outputs,
 the SRAM branch (``sram_clock_*``) and the ``hclk`` tree. The tree itself
 is not rebuilt. The ECO's clock report gives each new register's arrival
-against the mean of the ``clk`` registers. In the trial ECO (run 16) the
-largest offset was 7.3 ps at FF, against the 30 ps that section 10.3
-allows at port registers.
+against the mean of the ``clk`` registers. In run 17 the largest offset
+was 7.2 ps at FF, against the 30 ps that section 10.3 allows at port
+registers.
 
 Each new register is spliced into a chain of ``clk`` (chains 0 to 10)
 ahead of the nearest flop of that chain. A chain takes at most eight, so
 that the compute chains stay within 1% of each other's length, as the
 floorplan check requires of the chains of section 11.1. In
-run 16 chains 0 and 1 took eight each and chain 2 took one, giving
+run 17 chains 0 and 1 took eight each and chain 2 took one, giving
 chains of 1,065 to 1,073 flops. The chain table of 1.0 is rewritten with
 the new flops, and the scan shift check reads the new table.
 
 The repair after the edits buffers only (``-sequence buffer``), moves no
-cell and leaves the clock tree as it is. In run 16 the new flag path
+cell and leaves the clock tree as it is. In runs 16 and 17 the new flag path
 from the requantizer at the west edge to the count in the south-east
 corner missed setup by 86.4 ps on its first estimate, and one buffer from
 the design repair mended it.

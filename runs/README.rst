@@ -161,6 +161,24 @@ tracks, and DRC counts the violations that sign-off judges.
      - 0
      - 0
      - 9,689 um2, 52.6%
+   * - 16
+     - ``2e7e796``
+     - trial ECO of release 1.1, sign-off checks of the layout
+     - +25.7
+     - 0.00
+     - +10.2 (FF)
+     - 0
+     - n/a
+     - 189 cells added, 18 removed
+   * - 17
+     - ``4da192c``
+     - release 1.1 sign-off of the ECO layout, SIGNOFF PASS, figures recorded
+     - +27.0
+     - 0.00
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 9,708 um2, 52.6%
 
 The records are listed below.
 
@@ -182,7 +200,10 @@ Record                                Decision
 ``13_sizing_only_repair.rst``         repair without Vt swaps, ECO hold repair
 ``14_signoff.rst``                    port buffers in the ECO stage, figures recorded
 ``15_release.rst``                    release 1.0, views read back
+``16_eco_trial.rst``                  frozen exceptions, chain balance, plain names
+``17_eco_signoff.rst``                release 1.1 figures beside 1.0's, recorded
 ====================================  ==========================================
 
 ``signoff.csv`` is written by the sign-off command with ``--record`` (run
-14) and holds the figures that later whole runs are compared with.
+14 for ``padauk_lora``, run 17 for ``padauk_lora_eco``) and holds the
+figures that later whole runs are compared with.

@@ -638,7 +638,7 @@ def main():
     checks = Checks()
     check_outline(checks, design, config, core)
     if args.routed:
-        print("SKIP  utilization: the planned 52%% holds for placement; on a routed layout make utilization judges the figure")
+        print("SKIP  utilization: the planned 52% holds for placement; on a routed layout make utilization judges the figure")
     else:
         check_utilization(checks, design, config, masters, core)
     placed = check_macros(checks, design, config, masters, core)
