@@ -19,8 +19,9 @@ result edge (west in the block's own frame) faces its engine. It is never
 rotated, because the layer directions of its pins and grid would no longer
 match the top level.
 
-The block passed the whole sign-off in run 14 (commit ``ea39f09``). Each
-measured figure below names the run that measured it.
+Release 1.0 passed the whole sign-off in run 14 (commit ``ea39f09``) and
+release 1.1 in runs 17 and 18 (commit ``5916162``). Each measured figure
+below names the run that measured it.
 
 2 Hand-off views
 ================
@@ -68,7 +69,7 @@ are listed below.
 ==========================  ==================================================
 File                        Why it changed
 ==========================  ==================================================
-``padauk_lora.v``           189 cells added and 18 removed by the ECO
+``padauk_lora.v``           189 cells added and 18 removed by the ECO (run 17)
 ``padauk_lora_slow.lib``,   Arcs of the changed netlist, and the mean clock
 ``padauk_lora_fast.lib``    arrival moved by 0.1 ps
 ``padauk_lora_slow.spef``,  Extracted again after 360 nets were routed again

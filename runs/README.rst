@@ -179,6 +179,15 @@ tracks, and DRC counts the violations that sign-off judges.
      - 0
      - 0
      - 9,708 um2, 52.6%
+   * - 18
+     - ``5916162``
+     - release 1.1, SIGNOFF PASS with the release bars
+     - +27.0
+     - 0.00
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 9,708 um2, 52.6%
 
 The records are listed below.
 
@@ -202,6 +211,7 @@ Record                                Decision
 ``15_release.rst``                    release 1.0, views read back
 ``16_eco_trial.rst``                  frozen exceptions, chain balance, plain names
 ``17_eco_signoff.rst``                release 1.1 figures beside 1.0's, recorded
+``18_release.rst``                    release 1.1, views read back, LEF as 1.0's
 ====================================  ==========================================
 
 ``signoff.csv`` is written by the sign-off command with ``--record`` (run
