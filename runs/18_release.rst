@@ -53,9 +53,11 @@ The README's commands were then run in the same checkout.
 * ``make eco-test`` damaged a copy of 1.0's routed block and repaired it
   in 46 s, as in run 15: setup -81.0 to +24.9 ps, hold at FF -18.4 to
   +10.2 ps, nothing open and no router marker.
-* ``make signoff-1.0`` then started the sign-off of release 1.0 on its own
-  layout in the same checkout. Its result is given in section 1 of the
-  README.
+* ``make signoff-1.0`` then signed off release 1.0 on its own layout in
+  the same checkout, in 39 minutes. It gave ``SIGNOFF PASS padauk_lora: 30
+  passed`` with goals 4 of 4, faults 6 of 6 and record 17 of 17 against
+  run 14's rows, and every project check passed on 1.0's layout (floorplan
+  14 of 14, utilization 52.56%, stages within 23.3 ps).
 
 CI (``.ci/run`` with an empty HOME in a fresh clone) passed at the same
 commit in 18 minutes, while the release run shared the machine. Its new
