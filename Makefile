@@ -17,6 +17,12 @@ SHELL := /bin/bash
 # only when they differ.
 STAMP_synth = design.json $(DESIGN_FILES) constraints/func.sdc tools/synth.tcl tools/synthesis.mk COLUMNS=$(COLUMNS)
 
+# Release 1.3: the patched copy of the sources
+ECO_PATCHES      = $(sort $(wildcard eco/*.patch))
+ECO_PLUSARGS     = eco/bench_runs.txt
+STAMP_eco_src    = design.json scripts/eco_source.py $(ECO_PATCHES) $(ECO_PLUSARGS) \
+                   $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*/*.sv tb/*/*.txt))
+
 build/stamps/%.md5: FORCE
 	@mkdir -p $(@D)
 	@for item in $(STAMP_$*); do \
@@ -37,6 +43,19 @@ SIGNOFF_CONFIG ?= signoff/padauk_lora.toml
 SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES  ?= 4
 PLACED_DEF     ?= build/place/padauk_lora.place.def
+
+# ----------------------------------------------------------------------
+# Release 1.3: patched copy of the sources
+# ----------------------------------------------------------------------
+
+# Every RTL and testbench change of release 1.3 is a patch under eco/,
+# applied to a copy in build/eco/src, so that the sources of release 1.2
+# stay as they are and make rebuilds its routed database
+build/eco/src/design.json: build/stamps/eco_src.md5
+	python3 scripts/eco_source.py --out build/eco/src --plusargs $(ECO_PLUSARGS) $(ECO_PATCHES)
+
+.PHONY: eco-src
+eco-src: build/eco/src/design.json
 
 # ----------------------------------------------------------------------
 # Tests

@@ -1,0 +1,4 @@
+# ======================================================================
+# bench_runs.txt
+# Bench runs of the patched copy beside design.json's
+# ======================================================================
