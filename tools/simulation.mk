@@ -3,9 +3,11 @@
 # Unit testbenches in the simulator
 # ======================================================================
 
-UNIT_BENCHES := $(wildcard tb/unit/*_tb.sv)
-UNIT_DIR     := build/unit
-UNIT_MODELS  := $(foreach macro,$(DESIGN_MACROS),tb/macros/$(macro).sv)
+# UNIT_TB names the bench folder: tb, or the patched copy's
+UNIT_TB      ?= tb
+UNIT_BENCHES  = $(wildcard $(UNIT_TB)/unit/*_tb.sv)
+UNIT_DIR     ?= build/unit
+UNIT_MODELS   = $(foreach macro,$(DESIGN_MACROS),$(UNIT_TB)/macros/$(macro).sv)
 
 # The platform ships RVT cell models alone. The LVT clock gate of the RTL
 # has the same function, so a renamed copy stands in for it.
@@ -22,11 +24,11 @@ $(UNIT_CELLS): $(UNIT_CELLS_SOURCE)
 
 .PHONY: unit
 unit: $(UNIT_CELLS)
-	test -n '$(UNIT_BENCHES)' || { echo "no unit bench in tb/unit"; exit 1; }
+	test -n '$(UNIT_BENCHES)' || { echo "no unit bench in $(UNIT_TB)/unit"; exit 1; }
 	@failed=0; \
 	for bench in $(UNIT_BENCHES); do \
 	  name=$$(basename $$bench .sv); \
-	  if poppy sim --timescale 1ns/1ps -I tb --seed 1 --threads 1 --top $$name \
+	  if poppy sim --timescale 1ns/1ps -I $(UNIT_TB) --seed 1 --threads 1 --top $$name \
 	       $(DESIGN_FILES) $(UNIT_MODELS) -v $(UNIT_CELLS) $$bench > $(UNIT_DIR)/$$name.log 2>&1 \
 	     && ! grep -q 'FAIL' $(UNIT_DIR)/$$name.log; then \
 	    echo "pass  $$name"; \
@@ -40,13 +42,18 @@ unit: $(UNIT_CELLS)
 # Two-column build of the top-level testbench
 # ----------------------------------------------------------------------
 
-BENCH_RUNS     := $(shell python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | tr ' ' ',')
-BENCH_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_TOP      := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-TWO_COLUMN_DIR := build/bench-two-columns
+# BENCH_DESIGN names the design file whose bench is built: release
+# 1.3's patched copy (build/eco/src/design.json) or design.json
+BENCH_DESIGN   ?= design.json
+BENCH_RUNS      = $(shell python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' | tr ' ' ',')
+BENCH_FILES     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
+BENCH_INC       = $(shell python3 -c 'import json; print(" ".join("-I" + p for p in json.load(open("$(BENCH_DESIGN)"))["bench"]["inc"]))')
+BENCH_TOP       = $(shell python3 -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["bench"]["top"])')
+BENCH_SOURCES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
+TWO_COLUMN_DIR ?= build/bench-two-columns
 
 # Runs known to fail in this build, each with its reason
-TWO_COLUMN_MISSES := tests/two_column_misses.txt
+TWO_COLUMN_MISSES ?= tests/two_column_misses.txt
 
 # The sign-off bench may not override parameters, so the two-column build
 # sets the top's default by a define, and every run expects latency 14
@@ -55,8 +62,8 @@ bench-two-columns:
 	rm -rf $(TWO_COLUMN_DIR)
 	mkdir -p $(TWO_COLUMN_DIR)
 	poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  +define+PADAUK_LORA_COLUMNS=2 --top-module $(BENCH_TOP) -Itb -j 4 \
-	  --Mdir $(TWO_COLUMN_DIR)/obj -o bench $(DESIGN_FILES) tb/cells/ICGx1_ASAP7_75t_L.sv $(BENCH_FILES) \
+	  +define+PADAUK_LORA_COLUMNS=2 --top-module $(BENCH_TOP) $(BENCH_INC) -j 4 \
+	  --Mdir $(TWO_COLUMN_DIR)/obj -o bench $(BENCH_SOURCES) tb/cells/ICGx1_ASAP7_75t_L.sv $(BENCH_FILES) \
 	  > $(TWO_COLUMN_DIR)/build.log 2>&1 || { tail -n 20 $(TWO_COLUMN_DIR)/build.log; exit 1; }
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
