@@ -57,6 +57,18 @@ build/eco/src/design.json: build/stamps/eco_src.md5
 .PHONY: eco-src
 eco-src: build/eco/src/design.json
 
+ECO_DESIGN_FILES = $(patsubst rtl/%,build/eco/src/rtl/%,$(DESIGN_FILES))
+
+# Unit benches and the two-column bench of the patched copy
+.PHONY: eco-unit eco-bench-two-columns
+eco-unit: eco-src
+	$(MAKE) --no-print-directory unit UNIT_TB=build/eco/src/tb UNIT_DIR=build/eco/unit \
+	  DESIGN_FILES='$(ECO_DESIGN_FILES)'
+
+eco-bench-two-columns: eco-src
+	$(MAKE) --no-print-directory bench-two-columns BENCH_DESIGN=build/eco/src/design.json \
+	  TWO_COLUMN_DIR=build/eco/bench-two-columns TWO_COLUMN_MISSES=eco/two_column_misses.txt
+
 # ----------------------------------------------------------------------
 # Tests
 # ----------------------------------------------------------------------
