@@ -19,8 +19,7 @@ STAMP_synth = design.json $(DESIGN_FILES) constraints/func.sdc tools/synth.tcl t
 
 # Release 1.3: the patched copy of the sources
 ECO_PATCHES      = $(sort $(wildcard eco/*.patch))
-ECO_PLUSARGS     = eco/bench_runs.txt
-STAMP_eco_src    = design.json scripts/eco_source.py $(ECO_PATCHES) $(ECO_PLUSARGS) \
+STAMP_eco_src    = design.json scripts/eco_source.py $(ECO_PATCHES) \
                    $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*/*.sv tb/*/*.txt))
 
 build/stamps/%.md5: FORCE
@@ -52,7 +51,7 @@ PLACED_DEF     ?= build/place/padauk_lora.place.def
 # applied to a copy in build/eco/src, so that the sources of release 1.2
 # stay as they are and make rebuilds its routed database
 build/eco/src/design.json: build/stamps/eco_src.md5
-	python3 scripts/eco_source.py --out build/eco/src --plusargs $(ECO_PLUSARGS) $(ECO_PATCHES)
+	python3 scripts/eco_source.py --out build/eco/src $(ECO_PATCHES)
 
 .PHONY: eco-src
 eco-src: build/eco/src/design.json

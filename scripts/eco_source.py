@@ -23,7 +23,6 @@ from pathlib import Path
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, help="folder of the patched copy")
-    parser.add_argument("--plusargs", help="file of bench runs added to design.json's, one a line")
     parser.add_argument("patches", nargs="+", help="patches, applied in the order given")
     args = parser.parse_args()
 
@@ -57,12 +56,6 @@ def main():
     design["inc"] = [moved(path) for path in design["inc"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]
-    if args.plusargs:
-        for line in Path(args.plusargs).read_text().splitlines():
-            run = line.split("#")[0].strip()
-            if run and run not in design["bench"]["plusargs"]:
-                design["bench"]["plusargs"].append(run)
-
     for path in design["files"] + design["bench"]["files"]:
         if not Path(path).is_file():
             sys.exit(f"eco_source: {path} is missing from the copy")

@@ -1,4 +1,0 @@
-# ======================================================================
-# bench_runs.txt
-# Bench runs of the patched copy beside design.json's
-# ======================================================================
