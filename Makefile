@@ -37,6 +37,7 @@ include tools/simulation.mk
 include tools/equivalence.mk
 include tools/layout.mk
 include tools/checks.mk
+include tools/eco.mk
 
 SIGNOFF_CONFIG ?= signoff/padauk_lora.toml
 SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
@@ -55,8 +56,6 @@ build/eco/src/design.json: build/stamps/eco_src.md5
 
 .PHONY: eco-src
 eco-src: build/eco/src/design.json
-
-ECO_DESIGN_FILES = $(patsubst rtl/%,build/eco/src/rtl/%,$(DESIGN_FILES))
 
 # Unit benches and the two-column bench of the patched copy
 .PHONY: eco-unit eco-bench-two-columns
@@ -92,16 +91,16 @@ floorplan-check:
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff-ci
 
-# The whole sign-off, from a clean build to GDS: the layout, the command
-# on the configuration and the project's own checks on the routed
-# block. The checks run after the command, also when it fails, and
-# every result is listed.
+# Release 1.2's whole sign-off, from a clean build to GDS: the layout,
+# the command on its configuration and the project's own checks on the
+# routed block. The checks run after the command, also when it fails,
+# and every result is listed.
 SIGNOFF_FULL_CORES ?= 8
 SIGNOFF_FLAGS      ?=
 OWN_CHECKS         := floorplan-check scan-shift reset-check utilization slvt-share stage-slack engine-window
 
-.PHONY: signoff
-signoff:
+.PHONY: signoff-1.2 release-1.2
+signoff-1.2:
 	$(MAKE) --no-print-directory final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
@@ -111,11 +110,10 @@ signoff:
 	done; \
 	exit $$status
 
-# The whole sign-off with the release bars. Nothing may be open, so
+# Release 1.2 with the release bars. Nothing may be open, so
 # signoff/pending must hold no row.
-.PHONY: release
-release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+release-1.2:
+	$(MAKE) --no-print-directory signoff-1.2 SIGNOFF_FLAGS=--release
 
 # Hand-off set: the views and the stage-slack report of the routed
 # block, read back and listed with their checksums, the commit and the

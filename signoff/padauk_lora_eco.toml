@@ -10,9 +10,13 @@
 include = "signoff/padauk_lora.limits.toml"
 design  = "build/eco/src/design.json"
 
+# The trial reads the patched DEF before routing (-D eco_def=...)
+[vars]
+eco_def = "build/eco/final/padauk_lora.def"
+
 [files]
 synth = "build/eco/synth/padauk_lora.v"
-def   = "build/eco/final/padauk_lora.def"
+def   = "$eco_def"
 gds   = "build/eco/final/padauk_lora.gds"
 
 # ----------------------------------------------------------------------
@@ -139,7 +143,7 @@ reason = "the configuration holding register is loaded only while both handshake
 [[crossing]]
 scheme = "qualified"
 from   = ["registers.token_hold*", "registers.segment_hold*", "registers.stall_hold*", "registers.error_hold*", "registers.active_hold*",
-          "spare_33_flop_0"]
+          "spare_33_flop_1"]
 reason = "the snapshot holding registers, and the spare flop that holds BUSY, are loaded before the acknowledge and read on the synchronized acknowledge"
 
 # ----------------------------------------------------------------------
