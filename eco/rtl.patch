@@ -1,6 +1,6 @@
 diff -ru a/rtl/ahb_registers.sv b/rtl/ahb_registers.sv
 --- a/rtl/ahb_registers.sv	2026-12-22 04:01:10.276758856 +0000
-+++ b/rtl/ahb_registers.sv	2026-12-22 04:01:10.435326071 +0000
++++ b/rtl/ahb_registers.sv	2026-12-22 04:11:09.649914557 +0000
 @@ -32,7 +32,8 @@
    input  logic              error_act_framing,
    input  logic              error_wt_framing,
@@ -34,33 +34,42 @@ diff -ru a/rtl/ahb_registers.sv b/rtl/ahb_registers.sv
    logic [31:0] stall_hold;
    logic [31:0] error_hold;
    logic [6:0]  active_hold;
-+  logic        busy_hold;
++  logic        busy_hold_n;
  
    assign crossing_active = !compute_reset_state & !compute_reset_echo & !fabric_reset_compute;
  
-@@ -333,6 +338,7 @@
+@@ -315,6 +320,8 @@
+ 
+   // snapshot
+   // The holding registers have no reset, for the same reason as config_hold.
++  // BUSY is held as its complement, as the spare scan flop of the metal-only
++  // change holds it, because that flop has only a QN output.
+   assign snapshot_take = crossing_active & snapshot_request_compute & !snapshot_acknowledge;
+ 
+   always_ff @(posedge clk) begin
+@@ -333,6 +340,7 @@
        stall_hold   <= stall_count;
        error_hold   <= {saturation_count, tag_error_count, weight_error_count, activation_error_count};
        active_hold  <= {cfg_valid, cfg_scale_bias, cfg_enable};
-+      busy_hold    <= segment_busy;
++      busy_hold_n  <= !segment_busy;
      end
    end
  
-@@ -344,7 +350,7 @@
+@@ -344,7 +352,7 @@
        ADDRESS_SEGMENTS: snapshot_word = segment_hold;
        ADDRESS_STALLS:   snapshot_word = stall_hold;
        ADDRESS_ERRORS:   snapshot_word = error_hold;
 -      ADDRESS_ACTIVE:   snapshot_word = {active_hold[6], 18'd0, active_hold[5:1], 7'd0, active_hold[0]};
-+      ADDRESS_ACTIVE:   snapshot_word = {active_hold[6], 14'd0, busy_hold, 3'd0, active_hold[5:1], 7'd0, active_hold[0]};
++      ADDRESS_ACTIVE:   snapshot_word = {active_hold[6], 14'd0, !busy_hold_n, 3'd0, active_hold[5:1], 7'd0, active_hold[0]};
        default:          snapshot_word = 32'd0;
      endcase
    end
-@@ -357,6 +363,6 @@
+@@ -357,6 +365,6 @@
                     |-> $stable(config_hold));
  
    assert property (@(posedge hclk) !hrst & snapshot_wait & snapshot_request & snapshot_acknowledge_fabric
 -                   |-> $stable({token_hold, segment_hold, stall_hold, error_hold, active_hold}));
-+                   |-> $stable({token_hold, segment_hold, stall_hold, error_hold, active_hold, busy_hold}));
++                   |-> $stable({token_hold, segment_hold, stall_hold, error_hold, active_hold, busy_hold_n}));
  
  endmodule
 diff -ru a/rtl/base_pipeline.sv b/rtl/base_pipeline.sv
@@ -150,3 +159,4 @@ diff -ru a/rtl/segment_scheduler.sv b/rtl/segment_scheduler.sv
      // The segment's counts are copied at its start, to keep the queue
      // select out of the issue path
      always_ff @(posedge clk) begin
+Only in b: tb
