@@ -71,7 +71,70 @@ $(ECO_PLACE)/5_4_eco_patched.def: $(FINAL_DIR)/$(LAYOUT_TOP).def build/stamps/ec
 	cp $(ECO_START) $(ECO_PLACE)/5_route.odb
 	cp $(ECO_START:.odb=.sdc) $(ECO_PLACE)/5_route.sdc
 	cp $(LAYOUT_DIR)/scan_chains.txt $(ECO_PLACE)/scan_chains.txt
-	$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_PLACE) do-eco-metal
+	$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_PLACE) do-eco-metal || { rm -f $@; exit 1; }
 
 .PHONY: eco-edits
 eco-edits: $(ECO_PLACE)/5_4_eco_patched.def
+
+# The changed nets are routed in a session of their own that reads the
+# patched DEF and holds every other net as special wiring, so that no
+# other wire moves. Their wiring is spliced into the patched DEF, and the
+# database read from it stands as the ECO stage's 5_4_eco.odb for the
+# final stage. ECO_TOP_LAYER is the highest layer that the change may use.
+ECO_TOP_LAYER ?= M6
+STAMP_eco_route = flow/eco_route_held.tcl scripts/def_splice.py flow/eco_read_def.tcl ECO_TOP_LAYER=$(ECO_TOP_LAYER)
+
+.PHONY: do-eco-route
+do-eco-route:
+	rm -f $(LAYOUT_DIR)/5_4_eco_routed.def $(LAYOUT_DIR)/5_4_eco.def $(LAYOUT_DIR)/5_4_eco.odb $(LAYOUT_DIR)/5_4_eco.sdc
+	$(LAYOUT_FLOW) \
+	  ECO_PATCHED_DEF=$(abspath $(LAYOUT_DIR))/5_4_eco_patched.def \
+	  ECO_NETS=$(abspath $(LAYOUT_DIR))/5_4_eco_nets.txt \
+	  ECO_ROUTED_DEF=$(abspath $(LAYOUT_DIR))/5_4_eco_routed.def \
+	  ECO_ROUTE_REPORT=$(abspath $(LAYOUT_DIR))/reports/5_4_eco_route.rpt \
+	  ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
+	  RUN_SCRIPT=$(abspath flow/eco_route_held.tcl) RUN_LOG_NAME_STEM=5_4_eco_route run
+	python3 scripts/def_splice.py $(LAYOUT_DIR)/5_4_eco_patched.def $(LAYOUT_DIR)/5_4_eco_routed.def \
+	  $(LAYOUT_DIR)/5_4_eco_nets.txt -o $(LAYOUT_DIR)/5_4_eco.def > $(LAYOUT_DIR)/reports/5_4_eco_splice.rpt
+	tail -n 3 $(LAYOUT_DIR)/reports/5_4_eco_splice.rpt
+	$(LAYOUT_FLOW) \
+	  ECO_SPLICED_DEF=$(abspath $(LAYOUT_DIR))/5_4_eco.def \
+	  ECO_ODB=$(abspath $(LAYOUT_DIR))/5_4_eco.odb \
+	  RUN_SCRIPT=$(abspath flow/eco_read_def.tcl) RUN_LOG_NAME_STEM=5_4_eco_read_def run
+	cp $(LAYOUT_DIR)/5_route.sdc $(LAYOUT_DIR)/5_4_eco.sdc
+	test -s $(LAYOUT_DIR)/5_4_eco.odb
+
+$(ECO_PLACE)/5_4_eco.odb: $(ECO_PLACE)/5_4_eco_patched.def build/stamps/eco_route.md5
+	$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_PLACE) do-eco-route || { rm -f $@; exit 1; }
+
+# Final stage of the changed block, and the load, slew and slack of the
+# routed nets
+$(ECO_FINAL)/$(LAYOUT_TOP).def: $(ECO_PLACE)/5_4_eco.odb build/stamps/final.md5 flow/eco_metal_report.tcl
+	$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_PLACE) do-final
+	$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_PLACE) do-eco-report || { rm -f $@; exit 1; }
+
+.PHONY: eco-route eco-final eco-views
+eco-route: $(ECO_PLACE)/5_4_eco.odb
+eco-final: $(ECO_FINAL)/$(LAYOUT_TOP).def
+
+# Hand-off views of the changed block, in build/eco/views
+eco-views: $(ECO_FINAL)/$(LAYOUT_TOP).def
+	$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_PLACE) do-views
+
+# Load, slew and slack of the nets that the change routed, on the final
+# database
+.PHONY: do-eco-report
+do-eco-report:
+	$(LAYOUT_LATE) RUN_SCRIPT=$(abspath flow/eco_metal_report.tcl) RUN_LOG_NAME_STEM=6_eco_report run
+	test -s $(LAYOUT_DIR)/reports/6_eco_nets.rpt
+
+# Layout picture of the change: the spares in use and the routed nets
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL)/$(LAYOUT_TOP).png
+
+$(ECO_FINAL)/$(LAYOUT_TOP).png: $(ECO_FINAL)/$(LAYOUT_TOP).def flow/eco_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ PLATFORM_DIR=$(LAYOUT_PLATFORM) \
+	  ECO_SPARES=$(abspath $(ECO_PLACE))/5_4_eco_spares.txt ECO_NETS=$(abspath $(ECO_PLACE))/5_4_eco_nets.txt \
+	  ECO_WIRES=$(abspath $(ECO_PLACE))/reports/6_eco_wires.txt \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/eco_picture.tcl \
+	  > $(ECO_PLACE)/logs/eco_picture.log 2>&1
