@@ -17,7 +17,8 @@ set block   [ord::get_db_block]
 set patched [file join $::env(RESULTS_DIR) 5_4_eco_patched.def]
 set netlist [file join $::env(RESULTS_DIR) 5_4_eco_nets.txt]
 set report  [file join $::env(REPORTS_DIR) 5_4_eco_edits.rpt]
-file delete -force $patched $netlist $report
+set spare_list [file join $::env(RESULTS_DIR) 5_4_eco_spares.txt]
+file delete -force $patched $netlist $report $spare_list
 
 # Cells and their connections
 proc cell_state {} {
@@ -117,6 +118,9 @@ foreach name [lsort [dict keys $touched]] {
 write_def $patched
 set file [open $netlist w]
 puts $file [join $rerouted \n]
+close $file
+set file [open $spare_list w]
+puts $file [join [lsort [lsearch -all -inline -glob $changed spare_*]] \n]
 close $file
 
 set spares_used [llength [lsearch -all -glob $changed spare_*]]
