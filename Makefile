@@ -115,22 +115,73 @@ signoff-1.2:
 release-1.2:
 	$(MAKE) --no-print-directory signoff-1.2 SIGNOFF_FLAGS=--release
 
+# ----------------------------------------------------------------------
+# Release 1.3: the metal-only change
+# ----------------------------------------------------------------------
+
+# Release 1.3 is release 1.2's routed block with the change in its metal
+# layers (build/eco), signed off by its own configuration. Each own check
+# runs on the changed layout as eco-CHECK.
+ECO_CONFIG     ?= signoff/padauk_lora_eco.toml
+ECO_CHECK_VARS  = CHECK_DIR=build/eco/checks CHECK_REPORTS=build/eco/reports \
+                  CHECK_DEF=build/eco/final/$(DESIGN_TOP).def CHECK_SPEF=build/eco/final/$(DESIGN_TOP).spef \
+                  CHECK_NETLIST=build/eco/final/$(DESIGN_TOP).v CHECK_CHAINS=build/eco/place/scan_chains.txt \
+                  FLOORPLAN_DEF=build/eco/final/$(DESIGN_TOP).def FLOORPLAN_CHAINS=build/eco/place/scan_chains.txt \
+                  FLOORPLAN_FLAGS='--routed --used-spares build/eco/place/5_4_eco_spares.txt' SIGNOFF_OUT=build/signoff-eco \
+                  DESIGN_FILES='$(ECO_DESIGN_FILES)'
+ECO_OWN_CHECKS := $(OWN_CHECKS:%=eco-%)
+
+.PHONY: $(ECO_OWN_CHECKS)
+$(ECO_OWN_CHECKS): eco-%: eco-src
+	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)
+
+# The whole sign-off of release 1.3, from a clean build to GDS: release
+# 1.2's layout, the change on it, the command on the change's
+# configuration and the own checks on the changed layout
+.PHONY: signoff release
+signoff:
+	$(MAKE) --no-print-directory eco-final
+	@status=0; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_FLAGS) --out build/signoff-eco || status=1; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  echo "==== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "==== $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+# ----------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------
+
 # Hand-off set: the views and the stage-slack report of the routed
 # block, read back and listed with their checksums, the commit and the
-# run
+# run. handoff gives release 1.3's, with its LEF and SDC compared with
+# release 1.2's, and handoff-1.2 release 1.2's.
 HANDOFF_RUN ?= unrecorded
 
 # clk insertion delay of the views at SS and FF (ps), as the integration
 # notes give it
 HANDOFF_INSERTION ?= slow 293.3 fast 187.6
 
-.PHONY: handoff
-handoff: views
+.PHONY: handoff handoff-1.2
+handoff-1.2: views
 	$(MAKE) --no-print-directory stage-slack
 	cp $(CHECK_REPORTS)/stage_slack.rpt $(VIEWS_DIR)/
 	$(MAKE) --no-print-directory views-check VIEWS_CHECK_DIR=$(VIEWS_DIR) VIEWS_INSERTION="$(HANDOFF_INSERTION)"
 	python3 scripts/views_manifest.py --views $(VIEWS_DIR) --top $(DESIGN_TOP) --run '$(HANDOFF_RUN)' \
 	  --def $(FINAL_DIR)/$(DESIGN_TOP).def
+
+handoff: handoff-1.2 eco-views
+	$(MAKE) --no-print-directory stage-slack $(ECO_CHECK_VARS)
+	cp build/eco/reports/stage_slack.rpt build/eco/views/
+	$(MAKE) --no-print-directory views-check VIEWS_CHECK_DIR=build/eco/views VIEWS_INSERTION="$(HANDOFF_INSERTION)"
+	python3 scripts/views_manifest.py --views build/eco/views --top $(DESIGN_TOP) --run '$(HANDOFF_RUN)' \
+	  --def build/eco/final/$(DESIGN_TOP).def --used-spares build/eco/place/5_4_eco_spares.txt
+	python3 scripts/compare_views.py --old $(VIEWS_DIR) --new build/eco/views --top $(DESIGN_TOP) \
+	  --same lef func.sdc shift.sdc --report build/eco/views/compare_1.2.txt
 
 # Window of the engine's clock against the mean port-register arrival,
 # from the port slacks of the last whole sign-off run
@@ -152,8 +203,17 @@ early-synth: $(SYNTH_NETLIST)
 # Continuous integration
 # ----------------------------------------------------------------------
 
+# Release 1.3's patched copy: its benches, and the command's bench,
+# coverage and mutants on it
+ECO_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+
+.PHONY: eco-signoff-ci
+eco-signoff-ci: eco-src
+	signoff run $(ECO_CONFIG) --only $(ECO_SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff-eco-ci
+
 # Each stage is its own make call, so that later stages see the files of earlier ones
-CI_STAGES := model-tests unit bench-two-columns reset-check synth place floorplan-check scan-shift equiv signoff-ci early
+CI_STAGES := model-tests unit bench-two-columns reset-check synth place floorplan-check scan-shift equiv signoff-ci early \
+             eco-unit eco-bench-two-columns eco-reset-check eco-signoff-ci
 
 .PHONY: ci test
 ci:

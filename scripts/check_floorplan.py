@@ -643,7 +643,7 @@ def spare_clusters(design):
     return clusters, stray
 
 
-def check_spare_content(checks, design, masters, clusters, stray):
+def check_spare_content(checks, design, masters, clusters, stray, used):
     components = design["components"]
     pin_nets = {}
     drivers = {}
@@ -702,13 +702,19 @@ def check_spare_content(checks, design, masters, clusters, stray):
                         problems.append("%s/SE is not on scan_en" % name)
                 elif pin == "SI":
                     continue
+                elif name in used:
+                    # A spare that a metal-only change took has its inputs on signals
+                    continue
                 elif net_name is None or net_name != ties.get(level):
                     problems.append("%s/%s is on %s, not on the cluster's tie %s" % (name, pin, net_name, level))
     cells = sum(len(roles) for roles in clusters.values())
     if not clusters:
         problems.append("no spare cells")
+    names = {name for roles in clusters.values() for name in roles.values()}
+    problems += ["%s is listed as used but is no spare cell" % name for name in sorted(used - names)]
     checks.report("spare cluster content", problems,
-                  "%d clusters of %d cells, %d in all" % (len(clusters), len(SPARE_CLUSTER), cells))
+                  "%d clusters of %d cells, %d in all, %d in use" % (len(clusters), len(SPARE_CLUSTER), cells,
+                                                                    len(used & names)))
 
 
 def spare_sites(design, masters, sites):
@@ -792,9 +798,9 @@ def check_spare_reach(checks, design, masters, sites, clusters):
     checks.report("spare reach", problems, detail)
 
 
-def check_spares(checks, design, masters, sites):
+def check_spares(checks, design, masters, sites, used):
     clusters, stray = spare_clusters(design)
-    check_spare_content(checks, design, masters, clusters, stray)
+    check_spare_content(checks, design, masters, clusters, stray, used)
     check_spare_reach(checks, design, masters, sites, clusters)
 
 # West pins
@@ -948,13 +954,14 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--chains", default="build/place/scan_chains.txt")
     parser.add_argument("--routed", action="store_true", help="a routed layout: placement utilization is not judged")
+    parser.add_argument("--used-spares", help="spare cells that a metal-only change connected, one a line")
     parser.add_argument("--platform", default=platform)
     args = parser.parse_args()
 
     lefs = [os.path.join(args.platform, "lef", name) for name in
             ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef")]
     lefs += [os.path.join(args.platform, "lef", master + ".lef") for master in MACRO_COUNTS]
-    for path in [args.def_file, args.config, args.chains] + lefs:
+    for path in [args.def_file, args.config, args.chains] + lefs + ([args.used_spares] if args.used_spares else []):
         if not os.path.isfile(path):
             print("FAIL  inputs: %s is missing" % path)
             print("0 passed, 1 failed")
@@ -989,7 +996,11 @@ def main():
     check_west_pins(checks, design, args.def_file)
     check_layers(checks, design, config)
     check_chains(checks, design, masters, chains)
-    check_spares(checks, design, masters, sites)
+    used = set()
+    if args.used_spares:
+        with open(args.used_spares) as handle:
+            used = {line.strip() for line in handle if line.strip() and not line.startswith("#")}
+    check_spares(checks, design, masters, sites, used)
 
     print("%d passed, %d failed" % (checks.passed, checks.failed))
     return 1 if checks.failed else 0

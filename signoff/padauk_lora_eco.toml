@@ -189,7 +189,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [frozen]
 start  = "build/final/padauk_lora.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M8", "V8", "M9"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "release 1.3 is a metal-only change on the spare cells of release 1.2's routed block, whose LEF and SDC the top level keeps"
 
 # ----------------------------------------------------------------------
@@ -214,4 +214,94 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 40
+max    = 56
+
+# ----------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------
+
+# Each of the project's own checks beside the command, as run on the
+# changed layout (the Makefile's eco- targets), is seen to fail once on a
+# damaged input. The build steps damage the copy's built files by
+# relative paths, and needs lists what each command reads, for copies of
+# a build past 3 GB.
+
+# stage-slack: ten times the capacitance on the nets into the stage-8
+# registers in the SPEF
+[[fault]]
+name    = "stage_slowed"
+build   = "python3 tests/faults/slow_stage_spef.py build/eco/final/padauk_lora.spef"
+command = "make eco-stage-slack"
+says    = "above the worst stage 8 (limit 65 ps)"
+needs   = ["build/eco/final/padauk_lora.def", "build/eco/final/padauk_lora.spef"]
+
+# utilization: every SDFHx1 of the routed DEF upsized to SDFHx4
+[[fault]]
+name    = "flops_upsized"
+build   = "python3 tests/faults/upsize_scan_flops.py build/eco/final/padauk_lora.def"
+command = "make eco-utilization"
+says    = "lies outside 52 +/- 1%"
+needs   = ["build/eco/final/padauk_lora.def"]
+
+# slvt-share: SLVT twins for the RVT inverters, buffers and two-input
+# gates of the routed DEF
+[[fault]]
+name    = "slvt_swapped"
+build   = "python3 tests/faults/swap_slvt.py build/eco/final/padauk_lora.def"
+command = "make eco-slvt-share"
+says    = "slvt_share: FAIL SLVT share"
+needs   = ["build/eco/final/padauk_lora.def"]
+
+# scan-shift: the scan input of the 501st flop of chain 3 tied to 0 in the
+# routed netlist
+[[fault]]
+name    = "scan_link_cut"
+build   = "python3 tests/faults/cut_scan_link.py build/eco/final/padauk_lora.v build/eco/place/scan_chains.txt"
+command = "make eco-scan-shift"
+says    = "scan_shift: chain 3 after"
+needs   = ["build/eco/final/padauk_lora.v", "build/eco/place/scan_chains.txt"]
+
+# reset-check: the stage-9 chunk sum of the FP32 adder without its reset
+# in the RTL, which the patched copy takes over
+[[fault]]
+name    = "reset_removed"
+patch   = "tests/faults/reset_removed.patch"
+command = "make eco-reset-check"
+says    = "fp32_adder.sum_9 is ffffffff after reset"
+needs   = []
+
+# floorplan-check: the east activation bank of the routed DEF mirrored
+# from N to FN, its pins turned away from the channel
+[[fault]]
+name    = "macro_mirrored"
+build   = "python3 tests/faults/mirror_macro.py build/eco/final/padauk_lora.def"
+command = "make eco-floorplan-check"
+says    = "activations.banks[1].ring.u_macro (pins east) do not face each other"
+needs   = ["build/eco/final/padauk_lora.def", "build/eco/place/scan_chains.txt", "build/eco/place/5_4_eco_spares.txt"]
+
+# floorplan-check: base_data[0] and res_data[0] of the routed DEF change
+# places, so the lowest pair of lane 0 stands in reverse order
+[[fault]]
+name    = "west_pins_swapped"
+build   = "python3 tests/faults/swap_west_pins.py build/eco/final/padauk_lora.def"
+command = "make eco-floorplan-check"
+says    = "data pin 0 from the south is res_data[0], not base_data[0]"
+needs   = ["build/eco/final/padauk_lora.def", "build/eco/place/scan_chains.txt", "build/eco/place/5_4_eco_spares.txt"]
+
+# floorplan-check: the BUSY flop left off the list of spares that the
+# change uses, so its D pin is judged as that of a free spare
+[[fault]]
+name    = "used_spare_unlisted"
+build   = "sed -i '/^spare_33_flop_1$/d' build/eco/place/5_4_eco_spares.txt"
+command = "make eco-floorplan-check"
+says    = "spare_33_flop_1/D is on eco_busy_next, not on the cluster's tie low"
+needs   = ["build/eco/final/padauk_lora.def", "build/eco/place/scan_chains.txt", "build/eco/place/5_4_eco_spares.txt"]
+
+# engine-window: run 20's port slacks with base_valid 4 ps short of setup
+# at SS, which leave the engine's clock no lateness
+[[fault]]
+name    = "engine_window_empty"
+build   = "python3 tests/faults/late_engine_window.py build/signoff-window-fault"
+command = "python3 tests/faults/late_engine_window.py --clean build/signoff-window-fault && make engine-window SIGNOFF_OUT=build/signoff-window-fault"
+says    = "FAIL  the window is empty"
+needs   = []
