@@ -81,7 +81,7 @@ eco-edits: $(ECO_PLACE)/5_4_eco_patched.def
 # other wire moves. Their wiring is spliced into the patched DEF, and the
 # database read from it stands as the ECO stage's 5_4_eco.odb for the
 # final stage. ECO_TOP_LAYER is the highest layer that the change may use.
-ECO_TOP_LAYER ?= M6
+ECO_TOP_LAYER ?= M4
 STAMP_eco_route = flow/eco_route_held.tcl scripts/def_splice.py flow/eco_read_def.tcl ECO_TOP_LAYER=$(ECO_TOP_LAYER)
 
 .PHONY: do-eco-route
