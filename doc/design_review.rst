@@ -17,9 +17,10 @@ cases (DR-14 to DR-18) came from a second reading of the plan against the
 requirements. DR-17 (counters in a compute reset) and DR-18 (latency)
 changed the specification. DR-19 to DR-25 are the faults found in the
 plan of release 1.1, the saturation count made as an ECO on the routed
-block of release 1.0 (commit ``5916162``), and DR-26 to DR-31 those found
+block of release 1.0 (commit ``5916162``), DR-26 to DR-31 those found
 in the plan of release 1.2, the new layout with the west pin plan, spare
-cells and margins. A case is serious where it gives a wrong
+cells and margins, and DR-32 to DR-37 those found in the plan of release
+1.3, the metal-only change that adds BUSY and REVISION on the spares. A case is serious where it gives a wrong
 result, a stall or a missed target, and lesser otherwise. A row is closed
 when the test or run named in it has passed on the design as it stands,
 and the status names that run.
@@ -348,3 +349,79 @@ The findings are listed in the following table.
        commit (1.0 ``ae79a24``, 1.1 ``5916162``) and say how it is rebuilt.
      - README, section 1
      - closed, run 20
+   * - DR-32
+     - With one descriptor queued and ``wt_req_ready`` held low,
+       ``wt_req_valid`` rises in the cycle in which the configuration
+       acknowledge clears ``cfg_enable``, but ``segment_active`` rises only
+       two cycles after the request is taken. A snapshot in between shows
+       VALID 1, ENABLE 0 and BUSY 0, and a whole segment then runs and
+       takes a SCALE_BIAS written after the drain.
+     - serious
+     - BUSY is ``wt_req_valid | (request_position != 0) | segment_active |
+       draining`` (specification, section 14.1).
+     - directed case in the ``ahb`` run: ENABLE cleared while the first
+       request waits, BUSY must read 1
+     - open
+   * - DR-33
+     - ``SDFHx1_ASAP7_75t_R`` has only QN. With D = take AND term OR NOT
+       take AND QN, the flop inverts on every ``clk`` edge between
+       snapshots, so BUSY read six to nine edges later is random and the
+       equivalence checks fail.
+     - serious
+     - D = AOI22(take, term, NOT take, QN), which loads the complement of
+       the term and holds it, so QN is BUSY. The RTL holds the same
+       complement (``busy_hold_n``), so that equivalence pairs the two
+       registers.
+     - ``equiv`` and ``rtl`` on the changed netlist, BUSY read repeatedly
+       between snapshots in the bench and the gate-level runs
+     - open
+   * - DR-34
+     - ``draining`` and the scheduler's registers lie 150 to 250 um from
+       the snapshot registers round the weight banks. An x1 spare output
+       cannot drive that within the 320 ps slew and 46 fF load limits, and
+       the ECO stage's repair would add a buffer against the goal of no
+       added cell.
+     - serious
+     - The term is formed beside the scheduler and carried by two spare
+       BUFx4, with hops of 40, 101 and 100 um, and the stage's repair is
+       not run. The worst routed net reads 195 ps and 34.8 fF at SS in
+       the trial.
+     - routed-net report of the trial (run 24), ``electrical`` and
+       ``slack`` of the sign-off
+     - open
+   * - DR-35
+     - The ECO stage destroys each touched net's wire and routes on the
+       database, where the router also moves neighbours and clock trunks,
+       and lowering the top layer on a routed database stops at old
+       guides, so a ``[frozen]`` layer list and a bound on nets_rerouted
+       would fail.
+     - serious
+     - The change is routed in a session of its own from the patched DEF,
+       with every other net held as special wiring, and spliced back. It
+       uses M2 to M4, and V4 and M5 to M9 are held in ``[frozen]``. M3
+       alone did not hold M4, because seven of the rerouted nets had wire
+       there (specification, section 14.1).
+     - ``frozen`` layers and nets_rerouted (trial, run 24, and the
+       sign-off)
+     - open
+   * - DR-36
+     - The plan counted five cells. The in-progress OR, the ACTIVE and
+       STATUS decodes with a zero detect of eight address bits, and the
+       load join need about twenty, and seven NOR2 at two a cluster take
+       four clusters.
+     - lesser
+     - The trial counted 26 spare cells from six clusters (four for the
+       logic and two repeaters), 25 new nets and 56 nets routed, which set
+       the bound on nets_rerouted at 56.
+     - trial ECO on a copy (run 24)
+     - open
+   * - DR-37
+     - Interface 5.2 says that a segment is in progress from its first
+       tile request, but ``count_stall`` counts from ``segment_active``, two
+       or more cycles later.
+     - lesser
+     - The interface states the rule that the RTL counts for STALLS, and
+       BUSY has its own definition. STALLS is unchanged.
+     - bench check of STALLS by the stated rule
+     - open
+

@@ -259,7 +259,8 @@ Offset   Name         Access  Reset        Contents
 0x004    CONTROL      RW      0x00000001   [0] ENABLE, [12:8] SCALE_BIAS
                                            (signed); other bits read 0
 0x008    STATUS       RO      see below    [0] COMPUTE_RESET,
-                                           [1] CONFIG_PENDING
+                                           [1] CONFIG_PENDING,
+                                           [15:8] REVISION
 0x010    TOKENS       RO      0            Snapshot, tokens completed
 0x014    SEGMENTS     RO      0            Snapshot, segments completed
 0x018    STALLS       RO      0            Snapshot, stall cycles
@@ -268,7 +269,8 @@ Offset   Name         Access  Reset        Contents
                                            [23:16] base tag,
                                            [31:24] REQUANT_SATURATED
 0x020    ACTIVE       RO      0            Snapshot, configuration in use:
-                                           CONTROL layout, [31] VALID
+                                           CONTROL layout, [16] BUSY,
+                                           [31] VALID
 =======  ===========  ======  ===========  ====================================
 
 Bits that a register does not list read 0.
@@ -280,16 +282,30 @@ the start of each segment and added to its descriptor's scale, so the
 requantizer scales by 2 to the power scale + SCALE_BIAS. The sum
 (-48 to 46) is used as it is, with no wrap or clamp.
 
+REVISION reads 0x01, the metal revision of the block. Releases 1.0 to 1.2
+read 0x00 there and read ACTIVE[16] as 0, so software reads REVISION before
+it relies on BUSY.
+
 COMPUTE_RESET reads 1 while the compute domain is in reset, through a
 synchronizer of its own. CONFIG_PENDING reads 1 from a CONTROL write, or
 from a request of the compute domain, until that configuration has been
 taken by the compute domain. It also reads 1 during a compute reset,
 because the compute domain then holds no valid configuration.
 
+BUSY reads 1 when, in the ``clk`` cycle in which the snapshot is taken, a
+segment's first tile request is raised and waiting, or a segment has
+started and its last result beat has not left. That is the OR of
+``wt_req_valid``, a tile request of the segment already accepted with more
+to come, the segment running in the columns, and its results still
+draining. Back-to-back segments keep BUSY at 1.
+
 TOKENS and SEGMENTS count completed segments, a segment completing when the
-last result beat of its last pass leaves. STALLS counts the cycles in which
-a segment is in progress and no column starts a word. A segment is in
-progress from its first tile request until its last result beat leaves.
+last result beat of its last pass leaves. STALLS counts the ``clk`` cycles
+in which a segment is in the columns and no column starts a word. A segment
+is in the columns from the second cycle after the cycle in which its first
+tile request is accepted, or later while the segment before it is still in
+the columns, until the cycle in which its last result beat leaves. The
+cycles in which its first tile request waits are therefore not counted.
 REQUANT_SATURATED counts the intermediate values that the requantizer
 clamped to 448 of their sign, by the rule of section 6.4. The four error
 counts saturate at 255 and then hold. All six counts live in the compute
@@ -323,6 +339,14 @@ few ``hclk`` cycles with ``ahb_hreadyout`` low. A read completes within
 the compute domain in reset, such a read completes at once and returns
 zero. A read already waiting when the compute reset begins completes with
 zero as soon as the fabric side sees that reset.
+
+Software drains the block by writing ENABLE = 0 and reading ACTIVE until
+one snapshot shows VALID 1, ENABLE 0 and BUSY 0. Every result of the
+segments before it has then left, and no tile request follows until
+ENABLE is set again. Descriptors and activations may still be accepted in
+the meantime. A snapshot that shows BUSY 1 with ENABLE 0 belongs to a
+segment whose first tile request was raised before the new configuration
+arrived, and that segment runs to its end.
 
 5.5 Requests on one resource
 ----------------------------

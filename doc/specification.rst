@@ -89,8 +89,9 @@ are never gated.
 ----------
 
 Every register is reset synchronously, because ASAP7 has no scan flop with
-an asynchronous reset. The two holding registers of section 3.4 are the
-only registers without reset.
+an asynchronous reset. The holding registers of section 3.4 are the only
+registers without reset. From release 1.3 they include BUSY's register
+(``busy_hold_n``, section 14.2).
 
 ``rst_n`` reaches the compute domain through a two-flop synchronizer, so the
 compute domain enters and leaves reset two ``clk`` edges after the pin.
@@ -135,7 +136,10 @@ two-flop ``sync_cell`` synchronizers.
 
 The holding registers are unknown after power-up. They are never read
 before the first load, so the four-state reset check (section 11) does not
-see them at an output.
+see them at an output. BUSY's register of release 1.3 is loaded in the
+same cycle as the snapshot registers and read only through the snapshot,
+so the same holds for it, and the crossing check takes it as one of the
+snapshot holding registers by its instance name.
 
 4 Arithmetic
 ============
@@ -615,11 +619,12 @@ names and ties.
 A metal-only change takes the nearest suitable spare from the spare-cell
 list of the hand-off views (``padauk_lora_spares.txt``). The spare's
 inputs leave the tie net and join the signals, its output is wired to the
-loads, and only those nets are routed again, as edits in the ECO stage's
-``ECO_TCL`` hook. A spare flop used as a register is already a sink of
-the ``clk`` tree and a member of its chain, so neither the tree nor the
-chains change. A fix that needs another threshold, drive or cell is not
-metal-only.
+loads, and only those nets are routed again, with every other wire held
+(section 14.1). A spare flop used as a register is already a sink of the
+``clk`` tree and a member of its chain, so neither the tree nor the chains
+change. A fix that needs another threshold, drive or cell is not
+metal-only. Release 1.3 is the first such change, and the hand-off spare
+list marks the 26 spares that it uses.
 
 10 Timing budgets
 =================
@@ -1028,6 +1033,148 @@ Release  Commit       Layout
 Release 1.1 kept 1.0's RTL, scripts and settings and applied its RTL and
 testbench changes as patches to a copy. Release 1.2 holds those changes in
 ``rtl/`` and ``tb/``, which equal 1.1's patched copy file for file, and
-1.1's ECO configuration, patches and scripts stand only at its commit. The
-ECO stage of the flow (``flow/eco.tcl``) stays, with its ``ECO_TCL`` hook
-for a later change.
+1.1's ECO configuration, patches and scripts stand only at its commit.
+
+Release 1.3 is a metal-only change on release 1.2's routed block (section
+14.1). The sources in ``rtl/``, ``tb/`` and ``flow/`` stay release 1.2's,
+so that make rebuilds 1.2's routed DEF exactly, and the RTL and testbench
+changes are the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which
+``make eco-src`` applies to a copy in ``build/eco/src``. ``make signoff``
+and ``make release`` sign off release 1.3 with
+``signoff/padauk_lora_eco.toml``, and ``make signoff-1.2`` and
+``make release-1.2`` sign off release 1.2 with its own configuration.
+
+14.1 Release 1.3
+----------------
+
+Release 1.3 adds BUSY (ACTIVE[16]) and REVISION (STATUS[15:8], 0x01) to
+the register map (interface, section 5.2), with spare cells and metal
+alone. No cell is added, removed, moved or resized, so the LEF and SDC
+stay release 1.2's and the top level takes a new GDS, netlist, SPEF and
+Liberty.
+
+BUSY is the snapshot of one term, taken in the same cycle as the other
+snapshot registers:
+
+    busy = wt_req_valid | (request_position != 0) | segment_active | draining
+
+``wt_req_valid`` covers a segment's first tile request while it waits,
+``request_position`` the requests of a segment after the first has been
+accepted, ``segment_active`` the segment in the columns and ``draining``
+its results until the last beat leaves. In the RTL patch the scheduler
+gives the first three as ``segment_busy``, the base pipeline gives
+``draining`` as ``results_draining``, and the registers hold the term's
+complement (``busy_hold_n``, no reset), because the spare scan flop has
+only a QN output. The AOI22 ahead of the flop loads the complement of the
+term on the snapshot and keeps it otherwise, so QN carries BUSY. An AO22
+loop on QN would instead invert on every ``clk`` edge between snapshots.
+BUSY joins bit 16 of the snapshot data register's load, so it reads zero
+wherever that register loads zero, and REVISION joins ``ahb_hrdata[8]``
+ahead of the port buffer. The ACTIVE and STATUS decodes share a zero
+detect of ``data_address`` bits 0, 2 and 4 to 9.
+
+``flow/eco_busy_revision.tcl`` makes the change on release 1.2's final
+database. It finds every net from the RTL's register and port names (the
+QN nets of the source registers, the snapshot enable that most of the
+ACTIVE holding registers' D gates share with its inverted copy, the word
+load where the snapshot data register's selects join the address decode,
+and the net ahead of the ``ahb_hrdata[8]`` buffer), and takes for each
+gate the free spare nearest to the pins that it joins. A NAND2 or NOR2 may
+stand in an OAI22 or AOI22 with one input of each pair tied, and an AND2,
+OR2 or AO21 in an AO22, when that spare lies at least 5 um nearer than a
+cell of the named kind. The term is built beside the scheduler and
+carried to the BUSY register in the north-east corner by two spare BUFx4,
+chosen so that the longest hop is shortest. The cells taken are listed
+below (run 24).
+
+================  =============  =========================  ========
+Spare             Cluster (um)   Role                       Function
+================  =============  =========================  ========
+spare_23_nand_0   23 (179, 91)   request idle, bits 0 and   NAND2
+                                 ``wt_req_valid``
+spare_23_nand_1   23             request position 1 and 2   NAND2
+spare_23_nor_0    23             request idle               NOR2
+spare_23_mux_0    23             scheduler idle             AND2
+spare_28_nand_1   28 (155, 119)  busy term, with draining   NAND2
+spare_30_buf      30 (182, 132)  repeater 1                 BUF
+spare_34_buf      34 (234, 134)  repeater 2                 BUF
+spare_33_aoi22    33 (292, 134)  BUSY hold                  AOI22
+spare_33_flop_1   33             BUSY register              SDFH
+spare_33_nand_1   33             zero detect, bits 0 and 2  NAND2
+spare_33_nand_0   33             zero detect, bits 4 and 5  NAND2
+spare_33_oai22    33             zero detect, bits 6 and 7  NAND2
+spare_25_nand_1   25 (301, 106)  zero detect, bits 8 and 9  NAND2
+spare_33_nor_0    33             zero detect, low half      NOR2
+spare_33_nor_1    33             zero detect, high half     NOR2
+spare_25_nand_0   25             address not zero           NAND2
+spare_33_inv_1    33             address bit 1              INV
+spare_33_inv_0    33             address bit 3              INV
+spare_25_oai22    25             STATUS miss on bits 1, 3   NAND2
+spare_25_aoi22    25             ACTIVE miss on bits 1, 3   NAND2
+spare_25_nor_0    25             STATUS select              NOR2
+spare_25_nor_1    25             ACTIVE select              NOR2
+spare_33_mux_1    33             REVISION join              OR2
+spare_25_mux_0    25             BUSY at ACTIVE             AND2
+spare_33_select   33             word load                  INV
+spare_33_mux_0    33             BUSY join, bit 16          AO21
+================  =============  =========================  ========
+
+The change takes 26 spare cells from six clusters, creates 25 nets and
+moves two existing pins, the D pin of ``registers.snapshot_data[16]`` and
+the input of the ``ahb_hrdata[8]`` port buffer. The 56 nets whose pins
+changed lose their wires, 31 of them existing nets (the ten address
+nets, the six source nets, the snapshot enable and its complement, the
+word load, the two cut nets, the BUSY flop's chain net and nine spare tie
+nets).
+
+The router moves neighbouring wires and clock trunks when it routes on a
+routed database, so the changed nets are routed in a session of their
+own. It reads the patched DEF, holds every other net as special wiring
+with its shapes unchanged, routes the 56 nets and fails on any router
+marker, open net or held wire that changed. The new wiring is spliced
+into the patched DEF, which is read back as the ECO stage's database for
+the final stage. The ECO stage's own repair is not run, so no cell can be
+added, and a slew, setup or hold miss on a new path would be mended with a
+spare buffer or a longer wire.
+
+The change routes on M2 to M4 and reaches the cells' pins on M1 through
+V1, so the masks that change are M1, V1, M2, V2, M3, V3 and M4. V4 and M5
+to M9 with their vias are unchanged and are held in the ``[frozen]``
+table of the change's configuration. M4 is the lowest top layer that
+holds, for these reasons (run 24).
+
+* Every top layer from M6 down to M3 routed with no marker. On M2 to M4
+  the two repeated hops of the BUSY term run 101 and 100 um along the
+  north edge of the core, over the weight banks' top edge, against 54 and
+  59 um with M6, and the term's setup slack at SS is 122.3 ps against
+  165.2 ps.
+* Seven of the 31 existing nets that are routed again (four address
+  nets, the snapshot enable and its complement, and one scheduler net)
+  had wire on M4 in release 1.2. With M3 as the top layer that wire goes,
+  and the ``frozen`` check found 7 changes on V3 and on M4.
+* Keeping the old wire of the 20 nets that only gained pins did not hold
+  either. Left as ordinary wire, the router moved the old wire of 11 of
+  them. Held as special wire of the net itself, with the branch routed
+  from one old pin, the router found no access to 2 pins (with the other
+  old pins set apart) or 22 pins (with them kept), because the held metal
+  covers them.
+
+The figures of the trial (run 24) are below, from the flow's final report
+and the routed-net report (``reports/6_eco_nets.rpt``). The whole block's
+slack is unchanged, because every new path has more slack than the
+worst.
+
+=========================================  ===================
+Figure                                     Run 24
+=========================================  ===================
+Spare cells used                           26
+New nets, nets routed                      25, 56
+New wire                                   1,471 um on M2 to M4
+Router markers                             0
+Held nets changed                          0 of 69,663
+Worst slew on a routed net (SS)            195 ps
+Worst load on a routed net (SS)            34.8 fF
+Worst setup through a routed net (SS)      +94.0 ps
+Worst hold through a routed net            +38.2 ps
+Setup, hold SS, hold FF of the block       +35.5, +34.5, +12.1 ps
+=========================================  ===================

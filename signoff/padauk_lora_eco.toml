@@ -189,7 +189,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [frozen]
 start  = "build/final/padauk_lora.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "release 1.3 is a metal-only change on the spare cells of release 1.2's routed block, whose LEF and SDC the top level keeps"
 
 # ----------------------------------------------------------------------
