@@ -158,8 +158,10 @@ release:
 
 # Hand-off set: the views and the stage-slack report of the routed
 # block, read back and listed with their checksums, the commit and the
-# run. handoff gives release 1.3's, with its LEF and SDC compared with
-# release 1.2's, and handoff-1.2 release 1.2's.
+# run. handoff gives release 1.3's and handoff-1.2 release 1.2's. The
+# top level keeps release 1.2's LEF and SDC, so release 1.3's, written
+# again from the changed layout, must hold the same lines, and 1.2's
+# files stand in the hand-off set.
 HANDOFF_RUN ?= unrecorded
 
 # clk insertion delay of the views at SS and FF (ps), as the integration
@@ -175,13 +177,14 @@ handoff-1.2: views
 	  --def $(FINAL_DIR)/$(DESIGN_TOP).def
 
 handoff: handoff-1.2 eco-views
+	python3 scripts/compare_views.py --old $(VIEWS_DIR) --new build/eco/views --top $(DESIGN_TOP) \
+	  --same lef func.sdc shift.sdc --keep-old --report build/eco/compare_1.2.txt
 	$(MAKE) --no-print-directory stage-slack $(ECO_CHECK_VARS)
 	cp build/eco/reports/stage_slack.rpt build/eco/views/
 	$(MAKE) --no-print-directory views-check VIEWS_CHECK_DIR=build/eco/views VIEWS_INSERTION="$(HANDOFF_INSERTION)"
 	python3 scripts/views_manifest.py --views build/eco/views --top $(DESIGN_TOP) --run '$(HANDOFF_RUN)' \
 	  --def build/eco/final/$(DESIGN_TOP).def --used-spares build/eco/place/5_4_eco_spares.txt
-	python3 scripts/compare_views.py --old $(VIEWS_DIR) --new build/eco/views --top $(DESIGN_TOP) \
-	  --same lef func.sdc shift.sdc --report build/eco/views/compare_1.2.txt
+	cp build/eco/compare_1.2.txt build/eco/views/
 
 # Window of the engine's clock against the mean port-register arrival,
 # from the port slacks of the last whole sign-off run
