@@ -19,18 +19,23 @@ result edge (west in the block's own frame) faces its engine. It is never
 rotated, because the layer directions of its pins and grid would no longer
 match the top level.
 
-Release 1.2 is a new layout of release 1.1's function on the same outline,
-with the west pins spread along the edge, spare cells and a hold margin
-in sign-off. It passed the whole sign-off in run 20, and ``make release``
-rebuilt it from a clean checkout in run 22. Releases 1.0 (commit
-``ae79a24``) and 1.1 (commit ``5916162``) are rebuilt from their own
-commits. Each measured figure below names the run that measured it.
+Release 1.3 is release 1.2's routed block with BUSY (ACTIVE[16]) and
+REVISION (STATUS[15:8]) added in the metal layers alone, on spare cells
+(section 2.2). Release 1.2 is a new layout of release 1.1's function on
+the same outline, with the west pins spread along the edge, spare cells
+and a hold margin in sign-off. It passed the whole sign-off in run 20,
+``make release`` rebuilt it from a clean checkout in run 22, and
+``make release-1.2`` signed it off again beside release 1.3's sources in
+run 23. Releases 1.0 (commit ``ae79a24``) and 1.1 (commit ``5916162``) are
+rebuilt from their own commits. Each measured figure below names the run
+that measured it, and a figure of release 1.2 holds for release 1.3 unless
+section 2.2 gives another.
 
 2 Hand-off views
 ================
 
-``make handoff`` writes the views to ``build/views`` together with
-``MANIFEST.txt``, which lists each file with its checksum and the commit
+``make handoff`` writes release 1.3's views to ``build/eco/views`` and
+release 1.2's to ``build/views``, each together with ``MANIFEST.txt``, which lists each file with its checksum and the commit
 and run that built it. The top level should take only views that a
 manifest lists, and check their checksums. The files are listed below.
 
@@ -67,6 +72,53 @@ outline and the supply pins. The west pins have moved (section 3), so the
 LEF changes with every other view, and the top level must take every view
 of release 1.2 again. The pin table, the spare-cell list and the engine
 clock window of section 5.4 are new.
+
+2.2 Release 1.3
+---------------
+
+Release 1.3 changes only metal and vias on M1 to M4. No cell is added,
+removed, moved or resized, so the outline, the pins, the supply pins, the
+clock tree and the timing of every path that the change does not touch
+stay release 1.2's. The top level keeps release 1.2's LEF and SDC and
+takes the other views again, as listed below.
+
+=============================  ===========================================
+View                           Release 1.3
+=============================  ===========================================
+``padauk_lora.gds``            New: take again
+``padauk_lora.v``              New: take again (26 spare cells connected)
+``padauk_lora_slow.spef``,     New: take again
+``padauk_lora_fast.spef``
+``padauk_lora_slow.lib``,      New: take again
+``padauk_lora_fast.lib``
+``padauk_lora.lef``            Release 1.2's, MD5
+                               ``c7a7392ad780d90d970cf332b3a3f8c7``
+``padauk_lora_func.sdc``       Release 1.2's, MD5
+                               ``423504082a4957ffda946e99504744d1``
+``padauk_lora_shift.sdc``      Release 1.2's, MD5
+                               ``f6a055299264ee8924774c2218fef2b8``
+``padauk_lora_spares.txt``     New: the 26 spares in use are marked
+                               ``used``
+=============================  ===========================================
+
+``make handoff`` writes the LEF and both SDC files again from the changed
+layout and compares them with release 1.2's
+(``build/eco/views/compare_1.2.txt``). The LEF holds the same lines in
+another order, and each SDC differs only in the register that its port
+delays refer to (``base.entries[11].data[104]`` for ``data[100]``, both on
+the same clock leaf net), so the hand-off set carries release 1.2's files
+(run 24). The clock insertion delay is unchanged, 293.3 ps at SS and
+187.6 ps at FF.
+
+The masks that change are M1, V1, M2, V2, M3, V3 and M4. On M1 the change
+adds only the landing pads of V1 vias. V4 and M5 to M9 with their vias,
+and every base layer, are unchanged, as the sign-off's ``frozen`` check
+confirms layer by layer.
+
+Software must read REVISION (0x01) before it relies on BUSY, because a
+block of releases 1.0 to 1.2 reads ACTIVE[16] as 0. Drain a block by
+writing ENABLE = 0 and reading ACTIVE until one snapshot shows VALID 1,
+ENABLE 0 and BUSY 0 (interface, section 5.4).
 
 3 Pins
 ======

@@ -73,5 +73,17 @@ The readback gave an insertion delay of 293.3 ps at SS and 187.6 ps at
 FF, as for release 1.2. The comparison was seen to fail on a LEF with one
 line added.
 
+The held clock nets lose their non-default rule in the routing session,
+because they become special wiring. A comparison of the new wire with the
+clock nets that carry the rule (``CTS_NDR_0``, twice the default spacing)
+found three M4 pieces, of ``_2376_``, ``_2377_`` and ``net4161``, that pass
+the ``hclk`` root net ``clknet_0_hclk`` at 24 nm, the default spacing, where
+the rule asks 48 nm. A retry with blockages widened by the extra spacing
+around every held wire of the rule made the router report 648 markers,
+all against 141 nets of release 1.2 that already lie that close to such
+wires, so the flow's own routing does not hold the rule throughout either.
+Sign-off does not judge it, and the three pieces are listed in the README
+rather than mended.
+
 The bench, coverage, mutants, gate-level runs and the layout checks were
 left to run 25, because the testbench patch was not ready.

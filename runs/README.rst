@@ -224,6 +224,25 @@ tracks, and DRC counts the violations that sign-off judges.
      - 0
      - 0
      - 9,880 um2, 53.0%
+   * - 23
+     - ``f321cd6``
+     - release 1.2 again beside 1.3's sources, SIGNOFF PASS with the
+       release bars
+     - +38.8
+     - 0.00
+     - +11.0 (FF)
+     - 0
+     - 0
+     - 9,880 um2, 53.0%
+   * - 24
+     - ``f321cd6`` to ``cbad47f``
+     - trial of release 1.3's metal-only change, five sign-off checks
+     - +35.5 (flow)
+     - 0.00
+     - +12.1 (FF, flow)
+     - n/a
+     - n/a
+     - 26 spares, 56 nets
 
 The records are listed below.
 
@@ -252,6 +271,8 @@ Record                                Decision
 ``20_signoff.rst``                    release 1.2 figures beside 1.1's, recorded
 ``21_release_fault_entry.rst``        a fault's command must pass without the fault
 ``22_release.rst``                    release 1.2, views read back
+``23_release_12_check.rst``           release 1.2 signed off beside 1.3's sources
+``24_eco_trial.rst``                  BUSY held as its complement, top layer M4
 ====================================  ==========================================
 
 ``signoff.csv`` is written by the sign-off command with ``--record`` (run
