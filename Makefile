@@ -140,7 +140,7 @@ $(ECO_OWN_CHECKS): eco-%: eco-src
 # configuration and the own checks on the changed layout
 .PHONY: signoff release
 signoff:
-	$(MAKE) --no-print-directory eco-final
+	$(MAKE) --no-print-directory eco-src eco-synth eco-final
 	@status=0; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_FLAGS) --out build/signoff-eco || status=1; \
 	for check in $(ECO_OWN_CHECKS); do \
