@@ -361,7 +361,7 @@ The findings are listed in the following table.
        draining`` (specification, section 14.1).
      - directed case in the ``ahb`` run: ENABLE cleared while the first
        request waits, BUSY must read 1
-     - open
+     - closed, run 25
    * - DR-33
      - ``SDFHx1_ASAP7_75t_R`` has only QN. With D = take AND term OR NOT
        take AND QN, the flop inverts on every ``clk`` edge between
@@ -374,7 +374,7 @@ The findings are listed in the following table.
        registers.
      - ``equiv`` and ``rtl`` on the changed netlist, BUSY read repeatedly
        between snapshots in the bench and the gate-level runs
-     - open
+     - closed, run 25
    * - DR-34
      - ``draining`` and the scheduler's registers lie 150 to 250 um from
        the snapshot registers round the weight banks. An x1 spare output
@@ -387,8 +387,8 @@ The findings are listed in the following table.
        not run. The worst routed net reads 195 ps and 34.8 fF at SS in
        the trial.
      - routed-net report of the trial (run 24), ``electrical`` and
-       ``slack`` of the sign-off
-     - open
+       ``slack`` of the sign-off (run 25)
+     - closed, run 25
    * - DR-35
      - The ECO stage destroys each touched net's wire and routes on the
        database, where the router also moves neighbours and clock trunks,
@@ -403,7 +403,7 @@ The findings are listed in the following table.
        there (specification, section 14.1).
      - ``frozen`` layers and nets_rerouted (trial, run 24, and the
        sign-off)
-     - open
+     - closed, run 25
    * - DR-36
      - The plan counted five cells. The in-progress OR, the ACTIVE and
        STATUS decodes with a zero detect of eight address bits, and the
@@ -414,7 +414,7 @@ The findings are listed in the following table.
        logic and two repeaters), 25 new nets and 56 nets routed, which set
        the bound on nets_rerouted at 56.
      - trial ECO on a copy (run 24)
-     - open
+     - closed, run 24
    * - DR-37
      - Interface 5.2 says that a segment is in progress from its first
        tile request, but ``count_stall`` counts from ``segment_active``, two
@@ -423,5 +423,5 @@ The findings are listed in the following table.
      - The interface states the rule that the RTL counts for STALLS, and
        BUSY has its own definition. STALLS is unchanged.
      - bench check of STALLS by the stated rule
-     - open
+     - closed, run 25
 

@@ -239,8 +239,11 @@ must meet the ``func`` budgets like a functional port.
 
 ``base_valid`` is the one base input that reaches logic rather than a
 port register, because the pass beat counter must see it in the cycle in
-which it arrives. It keeps +38.8 ps at SS against its budget (run
-20). The window of section 5.4 bounds how late or early the engine's
+which it arrives. It keeps +38.8 ps at SS against its budget in
+release 1.2 (run 20) and +36.4 ps in release 1.3 (run 25), on the same
+path with the same delays. Sign-off refers the base input delays to a
+register near the mean clock arrival, and on release 1.3's layout it
+takes one clocked 2.4 ps later. The window of section 5.4 bounds how late or early the engine's
 clock may arrive against each instance's port registers.
 
 ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift`` by case
@@ -295,7 +298,7 @@ Hold inside a block reads a few picoseconds worse when the block is timed
 flat in a top than when it is timed alone (4 to 6 ps have been seen,
 though no run of this block has measured it). Sign-off therefore holds
 hold to at least 10 ps at SS and FF, as a goal of the block's
-configuration, and the worst hold of run 20 is +11.0 ps at FF. A hold
+configuration, and the worst hold of runs 20 and 25 is +11.0 ps at FF. A hold
 failure inside an instance that is deeper than this margin points at the
 clock that the top level delivers to the ``clk`` pin.
 
@@ -330,7 +333,11 @@ Early      Output setup at SS                            +116.3 ps   ``res_data[
 
 The smaller bound on each side binds, so the engine's clock must arrive
 between 23.9 ps before and 38.8 ps after the mean port-register
-arrival at SS (-14.8 to +24.0 ps at FF), in every instance.
+arrival at SS (-14.8 to +24.0 ps at FF), in every instance. Release 1.3's
+run 25 gives the same ports with 23.6 ps early and 36.4 ps late at SS
+(-14.6 to +22.6 ps at FF), because sign-off refers the base inputs to
+another register there (section 5.1). A top level that takes release 1.3
+must use that window.
 
 6 Power
 =======
@@ -353,7 +360,7 @@ supply. The limit covers the whole path from the chip's supply to the cell
 rails, and the drops of the top-level grid and the block add, so the two
 levels share it. Measured from the block's M9 pins, run 20 gave 1.57% on
 ``VDD`` and 1.51% on ``VSS``, more than the 1% that the block's grid was
-designed to take. The top level must therefore hold its own drop to each
+designed to take, and run 25 gave 1.55% and 1.50% for release 1.3. The top level must therefore hold its own drop to each
 instance's M9 pins within 0.43% (3.0 mV) on ``VDD`` and 0.49% (3.4 mV) on ``VSS``,
 at the current of section 6.3.
 
@@ -366,7 +373,9 @@ above stand.
 6.3 Supply current
 ------------------
 
-Run 20 measured 91.4 mW for one instance at TT under the workload. At the
+Run 20 measured 91.4 mW for one instance at TT under the workload, and
+run 25 measured 90.9 mW for release 1.3 on its testbench's workload run,
+which also reads ACTIVE in the background. At the
 TT corner's nominal supply of 0.7 V this is about 131 mA on each rail, and
 about 4.2 A for the 32 instances. The figure counts the macros as the IR
 analysis does (about 45 mW of the total at the run 06 figures), and it is

@@ -788,7 +788,11 @@ Early      Output setup at SS                           +116.3 ps   ``res_data[2
 The engine's clock may therefore arrive from 23.9 ps before to 38.8 ps
 after the mean port-register arrival at SS (-14.8 to +24.0 ps at
 FF). The early side is the narrow one, because base input hold is repaired
-only to the margin of section 10.4.
+only to the margin of section 10.4. On release 1.3's layout (run 25) the
+window is 23.6 ps early to 36.4 ps late at SS (-14.6 to +22.6 ps at FF),
+with the same ports binding. The data and clock delays of those paths are
+unchanged, and sign-off refers the base input delays to another register
+near the mean arrival, clocked 2.4 ps later.
 
 11 Test and verification
 ========================
@@ -1004,10 +1008,11 @@ estimate, 98,000 cells.
 The RTL is frozen at commit ``8b2d5a4``, the stage-balance change that
 followed the first routed pass. The outline of section 9.1 was fixed from
 the routed design of that RTL. A later RTL change needs a reason from a
-report, a review or a failing test, and names it. The one change since is
+report, a review or a failing test, and names it. The changes since are
 release 1.1's saturation count (interface, section 5.2), which adds 17
 registers, and synthesis of release 1.2's RTL gives 56,013 cells, 11,805
-of them registers (run 20).
+of them registers (run 20), and release 1.3's BUSY and REVISION, which add
+one register (``busy_hold_n``) as a patch to a copy (section 14.1).
 
 14 Releases
 ===========
@@ -1028,6 +1033,9 @@ Release  Commit       Layout
                       cells and the margins of sections 9.3, 9.7 and 10.4,
                       routed DEF MD5 ``57c5919cc17c9f228f66159e4cffe636``
                       (runs 20 and 22)
+1.3      ``41b7dee``  BUSY and REVISION as a metal-only change on 1.2's
+                      routed block (section 14.1), routed DEF MD5
+                      ``dd180ec1d84fe364bde02751285e1d9a`` (runs 25 and 26)
 =======  ===========  ======================================================
 
 Release 1.1 kept 1.0's RTL, scripts and settings and applied its RTL and
@@ -1054,7 +1062,7 @@ stay release 1.2's and the top level takes a new GDS, netlist, SPEF and
 Liberty.
 
 BUSY is the snapshot of one term, taken in the same cycle as the other
-snapshot registers:
+snapshot registers::
 
     busy = wt_req_valid | (request_position != 0) | segment_active | draining
 
@@ -1079,10 +1087,11 @@ QN nets of the source registers, the snapshot enable that most of the
 ACTIVE holding registers' D gates share with its inverted copy, the word
 load where the snapshot data register's selects join the address decode,
 and the net ahead of the ``ahb_hrdata[8]`` buffer), and takes for each
-gate the free spare nearest to the pins that it joins. A NAND2 or NOR2 may
-stand in an OAI22 or AOI22 with one input of each pair tied, and an AND2,
-OR2 or AO21 in an AO22, when that spare lies at least 5 um nearer than a
-cell of the named kind. The term is built beside the scheduler and
+gate the free spare nearest to the pins that it joins. An OAI22 or AOI22
+with inputs tied may stand in for a NAND2 or NOR2, and an XOR2 with one
+input tied high for an inverter, when it lies at least 5 um nearer than a
+cell of the named kind. An AND2, OR2 or AO21 is an AO22 with inputs
+tied. The term is built beside the scheduler and
 carried to the BUSY register in the north-east corner by two spare BUFx4,
 chosen so that the longest hop is shortest. The cells taken are listed
 below (run 24).
@@ -1159,8 +1168,11 @@ holds, for these reasons (run 24).
   old pins set apart) or 22 pins (with them kept), because the held metal
   covers them.
 
-The figures of the trial (run 24) are below, from the flow's final report
-and the routed-net report (``reports/6_eco_nets.rpt``). The whole block's
+The sign-off of the change (run 25) found no change to the base layers,
+pins, outline or clock tree and none on V4 and M5 to M9, 0 cells added,
+removed, moved or resized and 56 nets rerouted, and hold of +11.0 ps at
+FF. The figures of the trial (run 24) are below, from the flow's final
+report and the routed-net report (``reports/6_eco_nets.rpt``). The whole block's
 slack is unchanged, because every new path has more slack than the
 worst.
 

@@ -3,9 +3,9 @@
 .. Trial of release 1.3's metal-only change
 .. ======================================================================
 
-=====================================
+======================================
 Run 24: trial of the metal-only change
-=====================================
+======================================
 
 The change of release 1.3 (specification, section 14.1) was first made in
 the working build on a copy of release 1.2's final database, at commits
@@ -72,6 +72,22 @@ the same clock leaf net, so release 1.2's files stand in the hand-off.
 The readback gave an insertion delay of 293.3 ps at SS and 187.6 ps at
 FF, as for release 1.2. The comparison was seen to fail on a LEF with one
 line added.
+
+The trial's layout is compared below with release 1.2's, from the flow's
+final report and the ECO stage's reports.
+
+=================================  ====================  ====================
+Figure                             Release 1.2 (run 20)  Release 1.3 (run 24)
+=================================  ====================  ====================
+Setup SS, hold SS, hold FF (flow)  +35.5, +34.5, +12.1   +35.5, +34.5, +12.1
+                                   ps                    ps
+Placed cells                       65,815                65,815
+Spare cells in use                 0                     26
+Nets                               70,022                70,047
+Nets routed by the change          n/a                   56
+Layers with a change               n/a                   M1 to M4, V1 to V3
+Routed DEF MD5                     ``57c5919c...``       ``dd180ec1...``
+=================================  ====================  ====================
 
 The held clock nets lose their non-default rule in the routing session,
 because they become special wiring. A comparison of the new wire with the

@@ -243,6 +243,34 @@ tracks, and DRC counts the violations that sign-off judges.
      - n/a
      - n/a
      - 26 spares, 56 nets
+   * - 25
+     - ``11e20e3``
+     - release 1.3, whole sign-off, SIGNOFF PASS, figures recorded
+     - +36.4
+     - 0.00
+     - +11.0 (FF)
+     - 0
+     - 0
+     - 9,880 um2, 53.0%
+   * - 26
+     - ``41b7dee``
+     - release 1.3, SIGNOFF PASS with the release bars
+     - +36.4
+     - 0.00
+     - +11.0 (FF)
+     - 0
+     - 0
+     - 9,880 um2, 53.0%
+   * - 27
+     - ``41b7dee``
+     - release 1.2 at release 1.3's commit, SIGNOFF PASS with the
+       release bars
+     - +38.8
+     - 0.00
+     - +11.0 (FF)
+     - 0
+     - 0
+     - 9,880 um2, 53.0%
 
 The records are listed below.
 
@@ -273,9 +301,12 @@ Record                                Decision
 ``22_release.rst``                    release 1.2, views read back
 ``23_release_12_check.rst``           release 1.2 signed off beside 1.3's sources
 ``24_eco_trial.rst``                  BUSY held as its complement, top layer M4
+``25_signoff.rst``                    release 1.3 figures beside 1.2's, recorded
+``26_release.rst``                    release 1.3, views read back, LEF and SDC as 1.2's
+``27_release_12_check.rst``           release 1.2 signed off at release 1.3's commit
 ====================================  ==========================================
 
 ``signoff.csv`` is written by the sign-off command with ``--record`` (run
-20 for ``padauk_lora``) and holds the figures that later whole runs are
-compared with. The rows of release 1.1's ECO configuration stand at its
-commit.
+20 for ``padauk_lora``, run 25 for ``padauk_lora_eco``) and holds the
+figures that later whole runs are compared with. The rows of release
+1.1's ECO configuration stand at its commit.
