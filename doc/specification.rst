@@ -1044,8 +1044,9 @@ testbench changes as patches to a copy. Release 1.2 holds those changes in
 1.1's ECO configuration, patches and scripts stand only at its commit.
 
 Release 1.3 is a metal-only change on release 1.2's routed block (section
-14.1). The sources in ``rtl/``, ``tb/`` and ``flow/`` stay release 1.2's,
-so that make rebuilds 1.2's routed DEF exactly, and the RTL and testbench
+14.1). The RTL, the testbench and the layout scripts that build release
+1.2 stay as they are, so that make rebuilds 1.2's routed DEF exactly, and
+the RTL and testbench
 changes are the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which
 ``make eco-src`` applies to a copy in ``build/eco/src``. ``make signoff``
 and ``make release`` sign off release 1.3 with
