@@ -15,12 +15,8 @@ SHELL := /bin/bash
 # dates, so a fresh checkout over a kept build folder rebuilds nothing.
 # Each stamp holds the checksums of one stage's inputs and is rewritten
 # only when they differ.
-STAMP_synth = design.json $(DESIGN_FILES) constraints/func.sdc tools/synth.tcl tools/synthesis.mk COLUMNS=$(COLUMNS)
-
-# Release 1.3: the patched copy of the sources
-ECO_PATCHES      = $(sort $(wildcard eco/*.patch))
-STAMP_eco_src    = design.json scripts/eco_source.py $(ECO_PATCHES) \
-                   $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*/*.sv tb/*/*.txt))
+STAMP_synth = design.json $(DESIGN_FILES) constraints/grade_1300.sdc constraints/func.sdc \
+              tools/synth.tcl tools/synthesis.mk COLUMNS=$(COLUMNS)
 
 build/stamps/%.md5: FORCE
 	@mkdir -p $(@D)
@@ -32,40 +28,55 @@ build/stamps/%.md5: FORCE
 .PHONY: FORCE
 FORCE:
 
+# ----------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------
+
+# One layout serves both grades. It is synthesized and laid out with the
+# 1.3 GHz constraints, and signed off at 1.3 GHz and at 1.2 GHz. Each
+# grade's constraints are written to build/constraints: the 1.3 GHz
+# files are the grade file followed by the mode's file, and the 1.2 GHz
+# files are the mode's file alone.
+GRADES      := 1300 1200
+GRADE_MODES := func shift
+GRADE_SDCS  := $(foreach grade,$(GRADES),$(GRADE_MODES:%=build/constraints/%_$(grade).sdc))
+
+build/constraints/%_1300.sdc: constraints/grade_1300.sdc constraints/%.sdc
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+build/constraints/%_1200.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: constraints
+constraints: $(GRADE_SDCS)
+
+SYNTH_SDC          = build/constraints/func_1300.sdc
+LAYOUT_SDC         = build/constraints/func_1300.sdc
+VIEWS_MODES        = $(foreach grade,$(GRADES),$(GRADE_MODES:%=%_$(grade)))
+VIEWS_SDC_DIR      = build/constraints
+VIEWS_LIBERTY_MODE = func_1300
+
 include tools/synthesis.mk
 include tools/simulation.mk
 include tools/equivalence.mk
 include tools/layout.mk
 include tools/checks.mk
-include tools/eco.mk
 
-SIGNOFF_CONFIG ?= signoff/padauk_lora.toml
+# The generated constraints are written before the steps that read them
+$(SYNTH_NETLIST): $(GRADE_SDCS)
+build/stamps/place.md5 build/stamps/views.md5: $(GRADE_SDCS)
+
+SIGNOFF_CONFIG ?= signoff/padauk_lora_1300.toml
 SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES  ?= 4
 PLACED_DEF     ?= build/place/padauk_lora.place.def
 
-# ----------------------------------------------------------------------
-# Release 1.3: patched copy of the sources
-# ----------------------------------------------------------------------
-
-# Every RTL and testbench change of release 1.3 is a patch under eco/,
-# applied to a copy in build/eco/src, so that the sources of release 1.2
-# stay as they are and make rebuilds its routed database
-build/eco/src/design.json: build/stamps/eco_src.md5
-	python3 scripts/eco_source.py --out build/eco/src $(ECO_PATCHES)
-
-.PHONY: eco-src
-eco-src: build/eco/src/design.json
-
-# Unit benches and the two-column bench of the patched copy
-.PHONY: eco-unit eco-bench-two-columns
-eco-unit: eco-src
-	$(MAKE) --no-print-directory unit UNIT_TB=build/eco/src/tb UNIT_DIR=build/eco/unit \
-	  DESIGN_FILES='$(ECO_DESIGN_FILES)'
-
-eco-bench-two-columns: eco-src
-	$(MAKE) --no-print-directory bench-two-columns BENCH_DESIGN=build/eco/src/design.json \
-	  TWO_COLUMN_DIR=build/eco/bench-two-columns TWO_COLUMN_MISSES=eco/two_column_misses.txt
+# Configuration of each grade: the 1.3 GHz grade that the layout is
+# built for, and the 1.2 GHz grade on the same database
+SIGNOFF_CONFIG_1300 = signoff/padauk_lora_1300.toml
+SIGNOFF_CONFIG_1200 = signoff/padauk_lora.toml
 
 # ----------------------------------------------------------------------
 # Tests
@@ -83,6 +94,16 @@ FLOORPLAN_FLAGS  ?=
 floorplan-check:
 	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --chains $(FLOORPLAN_CHAINS) $(FLOORPLAN_FLAGS)
 
+# Checks whose result depends on the grade, as CHECK-GRADE: stage slack
+# reads the grade's constraints, and the engine window the port slacks
+# of the grade's sign-off run
+.PHONY: $(GRADES:%=stage-slack-%) $(GRADES:%=engine-window-%)
+$(GRADES:%=stage-slack-%): stage-slack-%: build/constraints/func_%.sdc
+	$(MAKE) --no-print-directory stage-slack CHECK_SDC=build/constraints/func_$*.sdc CHECK_REPORTS=build/reports/$*
+
+$(GRADES:%=engine-window-%): engine-window-%:
+	$(MAKE) --no-print-directory engine-window SIGNOFF_OUT=build/signoff-$*
+
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
@@ -91,64 +112,40 @@ floorplan-check:
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff-ci
 
-# Release 1.2's whole sign-off, from a clean build to GDS: the layout,
-# the command on its configuration and the project's own checks on the
-# routed block. The checks run after the command, also when it fails,
-# and every result is listed.
-SIGNOFF_FULL_CORES ?= 8
+# The whole sign-off, from a clean build to GDS: the one layout, the
+# command on both grades' configurations side by side, and the project's
+# own checks, at each grade where the grade matters and once where it
+# does not. The checks run after the command, also when it fails, and
+# every result is listed.
+SIGNOFF_FULL_CORES ?= 7
 SIGNOFF_FLAGS      ?=
-OWN_CHECKS         := floorplan-check scan-shift reset-check utilization slvt-share stage-slack engine-window
+OWN_CHECKS         := floorplan-check scan-shift reset-check utilization slvt-share lef-compare \
+                      $(GRADES:%=stage-slack-%) $(GRADES:%=engine-window-%)
 
-.PHONY: signoff-1.2 release-1.2
-signoff-1.2:
-	$(MAKE) --no-print-directory final
+.PHONY: signoff release
+signoff:
+	$(MAKE) --no-print-directory final constraints views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
+	for grade in $(GRADES); do \
+	  config=signoff/padauk_lora$$( [ $$grade = 1200 ] || echo _$$grade ).toml; \
+	  signoff run $$config -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_FLAGS) --out build/signoff-$$grade \
+	    > build/signoff-$$grade.log 2>&1 & \
+	done; \
+	for grade in $(GRADES); do \
+	  wait -n || status=1; \
+	done; \
+	for grade in $(GRADES); do \
+	  echo "==== sign-off at $$grade MHz"; \
+	  cat build/signoff-$$grade.log; \
+	  tail -n 1 build/signoff-$$grade.log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
 	for check in $(OWN_CHECKS); do \
 	  echo "==== $$check"; \
 	  $(MAKE) --no-print-directory $$check CHECK_NETLIST=build/final/$(DESIGN_TOP).v || { echo "==== $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
-# Release 1.2 with the release bars. Nothing may be open, so
-# signoff/pending must hold no row.
-release-1.2:
-	$(MAKE) --no-print-directory signoff-1.2 SIGNOFF_FLAGS=--release
-
-# ----------------------------------------------------------------------
-# Release 1.3: the metal-only change
-# ----------------------------------------------------------------------
-
-# Release 1.3 is release 1.2's routed block with the change in its metal
-# layers (build/eco), signed off by its own configuration. Each own check
-# runs on the changed layout as eco-CHECK.
-ECO_CONFIG     ?= signoff/padauk_lora_eco.toml
-ECO_CHECK_VARS  = CHECK_DIR=build/eco/checks CHECK_REPORTS=build/eco/reports \
-                  CHECK_DEF=build/eco/final/$(DESIGN_TOP).def CHECK_SPEF=build/eco/final/$(DESIGN_TOP).spef \
-                  CHECK_NETLIST=build/eco/final/$(DESIGN_TOP).v CHECK_CHAINS=build/eco/place/scan_chains.txt \
-                  FLOORPLAN_DEF=build/eco/final/$(DESIGN_TOP).def FLOORPLAN_CHAINS=build/eco/place/scan_chains.txt \
-                  FLOORPLAN_FLAGS='--routed --used-spares build/eco/place/5_4_eco_spares.txt' SIGNOFF_OUT=build/signoff-eco \
-                  DESIGN_FILES='$(ECO_DESIGN_FILES)'
-ECO_OWN_CHECKS := $(OWN_CHECKS:%=eco-%)
-
-.PHONY: $(ECO_OWN_CHECKS)
-$(ECO_OWN_CHECKS): eco-%: eco-src
-	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)
-
-# The whole sign-off of release 1.3, from a clean build to GDS: release
-# 1.2's layout, the change on it, the command on the change's
-# configuration and the own checks on the changed layout
-.PHONY: signoff release
-signoff:
-	$(MAKE) --no-print-directory eco-src eco-synth eco-final
-	@status=0; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_FLAGS) --out build/signoff-eco || status=1; \
-	for check in $(ECO_OWN_CHECKS); do \
-	  echo "==== $$check"; \
-	  $(MAKE) --no-print-directory $$check || { echo "==== $$check failed"; status=1; }; \
-	done; \
-	exit $$status
-
+# The release bars: nothing may be open
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
@@ -156,35 +153,30 @@ release:
 # Hand-off
 # ----------------------------------------------------------------------
 
-# Hand-off set: the views and the stage-slack report of the routed
-# block, read back and listed with their checksums, the commit and the
-# run. handoff gives release 1.3's and handoff-1.2 release 1.2's. The
-# top level keeps release 1.2's LEF and SDC, so release 1.3's, written
-# again from the changed layout, must hold the same lines, and 1.2's
-# files stand in the hand-off set.
+# Hand-off set: the views of the routed block with an SDC for each grade
+# and mode, the stage-slack report of each grade, read back and listed
+# with their checksums, the commit and the run. The LEF's pins and
+# outline are compared with release 1.3's, which the top level keeps.
 HANDOFF_RUN ?= unrecorded
 
 # clk insertion delay of the views at SS and FF (ps), as the integration
 # notes give it
 HANDOFF_INSERTION ?= slow 293.3 fast 187.6
 
-.PHONY: handoff handoff-1.2
-handoff-1.2: views
-	$(MAKE) --no-print-directory stage-slack
-	cp $(CHECK_REPORTS)/stage_slack.rpt $(VIEWS_DIR)/
+# Pins and outline of release 1.3's LEF
+HANDOFF_PINS ?= doc/views/padauk_lora_1.3_pins.txt
+
+.PHONY: lef-compare handoff
+lef-compare:
+	python3 scripts/lef_pins.py compare --pins $(HANDOFF_PINS) --lef $(VIEWS_DIR)/$(DESIGN_TOP).lef \
+	  --report $(VIEWS_DIR)/compare_1.3.txt
+
+handoff: views $(GRADES:%=stage-slack-%)
+	for grade in $(GRADES); do cp build/reports/$$grade/stage_slack.rpt $(VIEWS_DIR)/stage_slack_$$grade.rpt; done
 	$(MAKE) --no-print-directory views-check VIEWS_CHECK_DIR=$(VIEWS_DIR) VIEWS_INSERTION="$(HANDOFF_INSERTION)"
+	$(MAKE) --no-print-directory lef-compare
 	python3 scripts/views_manifest.py --views $(VIEWS_DIR) --top $(DESIGN_TOP) --run '$(HANDOFF_RUN)' \
 	  --def $(FINAL_DIR)/$(DESIGN_TOP).def
-
-handoff: handoff-1.2 eco-views
-	python3 scripts/compare_views.py --old $(VIEWS_DIR) --new build/eco/views --top $(DESIGN_TOP) \
-	  --same lef func.sdc shift.sdc --keep-old --report build/eco/compare_1.2.txt
-	$(MAKE) --no-print-directory stage-slack $(ECO_CHECK_VARS)
-	cp build/eco/reports/stage_slack.rpt build/eco/views/
-	$(MAKE) --no-print-directory views-check VIEWS_CHECK_DIR=build/eco/views VIEWS_INSERTION="$(HANDOFF_INSERTION)"
-	python3 scripts/views_manifest.py --views build/eco/views --top $(DESIGN_TOP) --run '$(HANDOFF_RUN)' \
-	  --def build/eco/final/$(DESIGN_TOP).def --used-spares build/eco/place/5_4_eco_spares.txt
-	cp build/eco/compare_1.2.txt build/eco/views/
 
 # Window of the engine's clock against the mean port-register arrival,
 # from the port slacks of the last whole sign-off run
@@ -206,17 +198,19 @@ early-synth: $(SYNTH_NETLIST)
 # Continuous integration
 # ----------------------------------------------------------------------
 
-# Release 1.3's patched copy: its benches, and the command's bench,
-# coverage and mutants on it
-ECO_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+# The command's checks that need only the sources, on each grade's
+# configuration
+SIGNOFF_CI_CHECKS ?= lock,design,bench
 
-.PHONY: eco-signoff-ci
-eco-signoff-ci: eco-src
-	signoff run $(ECO_CONFIG) --only $(ECO_SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff-eco-ci
+.PHONY: $(GRADES:%=signoff-ci-%)
+$(GRADES:%=signoff-ci-%): signoff-ci-%:
+	$(MAKE) --no-print-directory signoff-ci SIGNOFF_CONFIG=$(SIGNOFF_CONFIG_$*) SIGNOFF_CHECKS=$(SIGNOFF_CI_CHECKS)
 
-# Each stage is its own make call, so that later stages see the files of earlier ones
-CI_STAGES := model-tests unit bench-two-columns reset-check synth place floorplan-check scan-shift equiv signoff-ci early \
-             eco-unit eco-bench-two-columns eco-reset-check eco-signoff-ci
+# Each stage is its own make call, so that later stages see the files of
+# earlier ones. The flow runs through global placement with the 1.3 GHz
+# constraints, and the early check reads the 1.3 GHz configuration.
+CI_STAGES := model-tests unit bench-two-columns reset-check signoff-ci-1300 signoff-ci-1200 \
+             synth place floorplan-check scan-shift equiv early
 
 .PHONY: ci test
 ci:

@@ -4,10 +4,30 @@
 # ======================================================================
 
 # ----------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------
+
+# The compute clock runs at 1.2 GHz, or at 1.3 GHz where a grade file
+# read ahead of this one sets speed_grade to 1300. The neighbours are
+# closed at the same grade and keep their share of the cycle, so the
+# compute-clock port budgets scale with the period and are rounded up
+# to the next ps: period, base and results, weights, activations (ps).
+if {![info exists ::speed_grade]} {
+    set ::speed_grade 1200
+}
+set grade_budgets [dict create \
+    1200 {833.3 540 375 333} \
+    1300 {769.2 499 347 308}]
+if {![dict exists $grade_budgets $::speed_grade]} {
+    error "speed_grade $::speed_grade is neither 1200 nor 1300"
+}
+lassign [dict get $grade_budgets $::speed_grade] clk_period base_budget wt_budget act_budget
+
+# ----------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------
 
-create_clock -name clk  -period 833.3  [get_ports clk]
+create_clock -name clk  -period $clk_period  [get_ports clk]
 create_clock -name hclk -period 2500.0 [get_ports hclk]
 
 set_clock_uncertainty -setup 25 [get_clocks clk]
@@ -56,25 +76,25 @@ set hclk_outside [at_mean_arrival hclk]
 # weights and tile requests
 set wt_inputs  [get_ports {wt_tvalid wt_tdata* wt_tlast wt_req_ready}]
 set wt_outputs [get_ports {wt_tready wt_req_valid wt_req_adapter* wt_req_tile*}]
-set_input_delay  {*}$clk_outside -max 375 $wt_inputs
+set_input_delay  {*}$clk_outside -max $wt_budget $wt_inputs
 set_input_delay  {*}$clk_outside -min 0   $wt_inputs
-set_output_delay {*}$clk_outside -max 375 $wt_outputs
+set_output_delay {*}$clk_outside -max $wt_budget $wt_outputs
 set_output_delay {*}$clk_outside -min 0   $wt_outputs
 
 # activations
 set act_inputs  [get_ports {act_tvalid act_tdata* act_tuser act_tlast}]
 set act_outputs [get_ports act_tready]
-set_input_delay  {*}$clk_outside -max 333 $act_inputs
+set_input_delay  {*}$clk_outside -max $act_budget $act_inputs
 set_input_delay  {*}$clk_outside -min 0   $act_inputs
-set_output_delay {*}$clk_outside -max 333 $act_outputs
+set_output_delay {*}$clk_outside -max $act_budget $act_outputs
 set_output_delay {*}$clk_outside -min 0   $act_outputs
 
 # base outputs and results
 set base_inputs  [get_ports {base_valid base_data* base_column* base_token*}]
 set base_outputs [get_ports {base_ready res_valid res_data* res_column* res_token*}]
-set_input_delay  {*}$clk_outside -max 540 $base_inputs
+set_input_delay  {*}$clk_outside -max $base_budget $base_inputs
 set_input_delay  {*}$clk_outside -min 0   $base_inputs
-set_output_delay {*}$clk_outside -max 540 $base_outputs
+set_output_delay {*}$clk_outside -max $base_budget $base_outputs
 set_output_delay {*}$clk_outside -min 0   $base_outputs
 
 # AHB-Lite and fabric reset
@@ -88,9 +108,9 @@ set_output_delay {*}$hclk_outside -min 0    $ahb_outputs
 # scan chains 0 to 10 on clk, chain 11 on hclk
 set scan_clk_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set_input_delay  {*}$clk_outside  -max 333  $scan_clk_inputs
+set_input_delay  {*}$clk_outside  -max $act_budget $scan_clk_inputs
 set_input_delay  {*}$clk_outside  -min 0    $scan_clk_inputs
-set_output_delay {*}$clk_outside  -max 333  $scan_clk_outputs
+set_output_delay {*}$clk_outside  -max $act_budget $scan_clk_outputs
 set_output_delay {*}$clk_outside  -min 0    $scan_clk_outputs
 set_input_delay  {*}$hclk_outside -max 1250 [get_ports {scan_in[11]}]
 set_input_delay  {*}$hclk_outside -min 0    [get_ports {scan_in[11]}]
@@ -107,7 +127,7 @@ set_input_delay 0 -clock clk [get_ports rst_n]
 
 # rst_n is asynchronous and reaches only the first stage of its two-flop
 # synchronizer, so it is bounded to one compute period
-set_max_delay 833.3 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer resolves a late reset edge, so rst_n has no hold check
 set_false_path -hold -from [get_ports rst_n]
 
@@ -118,14 +138,14 @@ set_false_path -hold -from [get_ports rst_n]
 # The clocks are asynchronous. Fabric to compute paths end at synchronizers
 # or at data held behind a synchronized request, so they are bounded to one
 # compute period.
-set_max_delay 833.3 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # Held data is stable when sampled and synchronizers resolve late edges, so
 # fabric to compute paths have no hold check
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # Compute to fabric paths end at synchronizers or at snapshot data held
 # behind a synchronized acknowledge, so they are bounded to one compute period
-set_max_delay 833.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # Held data is stable when sampled and synchronizers resolve late edges, so
 # compute to fabric paths have no hold check
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

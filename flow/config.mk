@@ -20,9 +20,11 @@ export SDC_FILE            ?= $(PROJECT_DIR)/constraints/func.sdc
 # SDC_FILE is cleared after synthesis, so the checks read it under this name
 export FLOW_SDC_FILE        = $(SDC_FILE)
 
-# Setup is judged at SS, and the first Vt gives taps, ties and clock buffers
+# Setup is judged at SS, and the first Vt gives taps, ties and clock
+# buffers. SLVT is read for the threshold swap after the tree and barred
+# from every other step.
 export CORNER       = WC
-export ASAP7_USE_VT = LVT RVT
+export ASAP7_USE_VT = LVT RVT SLVT
 
 MACROS = fakeram7_256x256 fakeram_256x128 fakeram7_128x64
 
@@ -102,13 +104,14 @@ export CTS_ARGS = -max_skew 20 \
 # again on extracted wires, which read about 1.5 ps better than sign-off.
 export HOLD_SLACK_MARGIN  = 12
 
-# Setup is repaired up to 80 ps at the estimates of the tree and global
-# route stages, by sizing and buffering alone. With no margin, only the
-# paths that happened to fail at the estimate were restructured, and the
-# worst column stage moved by 25 ps between layouts of the same logic.
+# Setup is repaired to an effective period of 753 ps at the estimates
+# of the tree and global route stages, by sizing and buffering alone:
+# 80 ps at 1.2 GHz, 16 ps at 1.3 GHz. With no margin, only the paths
+# that happened to fail at the estimate were restructured, and the worst
+# column stage moved by 25 ps between layouts of the same logic.
 # Threshold swaps turned whole paths to LVT and overshot by 50 ps or
 # more, which spread the stages further.
-export SETUP_SLACK_MARGIN = 80
+export SETUP_SLACK_MARGIN = 16
 export SKIP_VT_SWAP       = 1
 
 # ----------------------------------------------------------------------

@@ -4,6 +4,7 @@
 # ======================================================================
 
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] utilization_gate.tcl]
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -231,6 +232,8 @@ report_stage_slack 4_1_cts_unrepaired
 # ======================================================================
 
 repair_timing_helper
+
+utilization_gate 4_cts
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -32,7 +32,8 @@ module ahb_registers (
   input  logic              error_act_framing,
   input  logic              error_wt_framing,
   input  logic              error_base_tag,
-  input  logic              requant_saturated
+  input  logic              requant_saturated,
+  input  logic              segment_busy
 );
 
   // ====================================================================
@@ -49,6 +50,9 @@ module ahb_registers (
   localparam logic [9:0]  ADDRESS_ACTIVE   = 10'h008;
 
   localparam logic [31:0] ID_VALUE         = 32'h504C_5241;
+
+  // STATUS[15:8], the metal revision: 0x00 in releases 1.0 to 1.2
+  localparam logic [7:0]  REVISION         = 8'h01;
 
   function automatic logic is_snapshot(input logic [9:0] address);
     return address >= ADDRESS_TOKENS && address <= ADDRESS_ACTIVE;
@@ -229,7 +233,7 @@ module ahb_registers (
     case (data_address)
       ADDRESS_ID:       ahb_hrdata = ID_VALUE;
       ADDRESS_CONTROL:  ahb_hrdata = {19'd0, control_scale_bias, 7'd0, control_enable};
-      ADDRESS_STATUS:   ahb_hrdata = {30'd0, config_pending, status_compute_reset};
+      ADDRESS_STATUS:   ahb_hrdata = {16'd0, REVISION, 6'd0, config_pending, status_compute_reset};
       ADDRESS_TOKENS,
       ADDRESS_SEGMENTS,
       ADDRESS_STALLS,
@@ -260,6 +264,7 @@ module ahb_registers (
   logic [31:0] stall_hold;
   logic [31:0] error_hold;
   logic [6:0]  active_hold;
+  logic        busy_hold;
 
   assign crossing_active = !compute_reset_state & !compute_reset_echo & !fabric_reset_compute;
 
@@ -315,6 +320,7 @@ module ahb_registers (
 
   // snapshot
   // The holding registers have no reset, for the same reason as config_hold.
+  // BUSY is held with ACTIVE's other bits, from the same snapshot.
   assign snapshot_take = crossing_active & snapshot_request_compute & !snapshot_acknowledge;
 
   always_ff @(posedge clk) begin
@@ -333,6 +339,7 @@ module ahb_registers (
       stall_hold   <= stall_count;
       error_hold   <= {saturation_count, tag_error_count, weight_error_count, activation_error_count};
       active_hold  <= {cfg_valid, cfg_scale_bias, cfg_enable};
+      busy_hold    <= segment_busy;
     end
   end
 
@@ -344,7 +351,7 @@ module ahb_registers (
       ADDRESS_SEGMENTS: snapshot_word = segment_hold;
       ADDRESS_STALLS:   snapshot_word = stall_hold;
       ADDRESS_ERRORS:   snapshot_word = error_hold;
-      ADDRESS_ACTIVE:   snapshot_word = {active_hold[6], 18'd0, active_hold[5:1], 7'd0, active_hold[0]};
+      ADDRESS_ACTIVE:   snapshot_word = {active_hold[6], 14'd0, busy_hold, 3'd0, active_hold[5:1], 7'd0, active_hold[0]};
       default:          snapshot_word = 32'd0;
     endcase
   end
@@ -357,6 +364,6 @@ module ahb_registers (
                    |-> $stable(config_hold));
 
   assert property (@(posedge hclk) !hrst & snapshot_wait & snapshot_request & snapshot_acknowledge_fabric
-                   |-> $stable({token_hold, segment_hold, stall_hold, error_hold, active_hold}));
+                   |-> $stable({token_hold, segment_hold, stall_hold, error_hold, active_hold, busy_hold}));
 
 endmodule

@@ -56,6 +56,7 @@ module base_pipeline #(
     output logic                 count_segment,
     output logic [3:0]           count_tokens,
     output logic                 count_stall,
+    output logic                 results_draining,
     output logic                 error_base_tag
 );
 
@@ -423,7 +424,8 @@ module base_pipeline #(
         end
     end
 
-    assign count_segment = segment_done_12;
+    assign count_segment    = segment_done_12;
+    assign results_draining = draining;
     assign count_tokens  = 4'(finishing_tokens) + 4'd1;
 
     // Beats are taken only while a pass is open

@@ -102,6 +102,8 @@ module padauk_lora #(
     logic              error_wt_framing;
     logic              error_base_tag;
     logic              requant_saturated;
+    logic              segment_busy;
+    logic              results_draining;
 
     ahb_registers registers (
         .hclk              (hclk),
@@ -129,7 +131,8 @@ module padauk_lora #(
         .error_act_framing (error_act_framing),
         .error_wt_framing  (error_wt_framing),
         .error_base_tag    (error_base_tag),
-        .requant_saturated (requant_saturated)
+        .requant_saturated (requant_saturated),
+        .segment_busy      (segment_busy | results_draining)
     );
 
     // ==================================================================
@@ -213,7 +216,8 @@ module padauk_lora #(
         .up_pass_open         (up_pass_open),
         .tile_done_0          (tile_done_0),
         .segment_done_0       (segment_done_0),
-        .segment_active       (segment_active)
+        .segment_active       (segment_active),
+        .segment_busy         (segment_busy)
     );
 
     // ==================================================================
@@ -348,6 +352,7 @@ module padauk_lora #(
         .count_segment        (count_segment),
         .count_tokens         (count_tokens),
         .count_stall          (count_stall),
+        .results_draining     (results_draining),
         .error_base_tag       (error_base_tag)
     );
 

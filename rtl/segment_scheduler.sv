@@ -59,7 +59,10 @@ module segment_scheduler #(
     input  logic                 up_pass_open,
     input  logic                 tile_done_0,
     input  logic                 segment_done_0,
-    output logic                 segment_active
+    output logic                 segment_active,
+
+    // A segment's first tile request is raised, or a segment has started
+    output logic                 segment_busy
 );
 
     localparam int LANES = 4 / COLUMNS;
@@ -194,6 +197,10 @@ module segment_scheduler #(
     logic start;
 
     assign start = !segment_active & head_valid & head_committed;
+
+    // From the first tile request of a segment (wt_req_valid, then a
+    // position past 0) until the segment ends in the columns
+    assign segment_busy = wt_req_valid | (request_position != 3'd0) | segment_active;
 
     // The segment's counts are copied at its start, to keep the queue
     // select out of the issue path

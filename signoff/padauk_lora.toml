@@ -176,89 +176,15 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Faults
 # ----------------------------------------------------------------------
 
-# Each of the project's own checks beside the command (tools/checks.mk and
-# the Makefile) is seen to fail once on a damaged input. The build steps
-# damage the copy's built files by relative paths, and needs lists what
-# each command reads, for copies of a build past 3 GB.
+# The faults of the project's own checks stand in the 1.3 GHz
+# configuration, which reads the same layout. Stage slack alone depends
+# on the grade's constraints, so its fault is run here too.
 
 # stage-slack: ten times the capacitance on the nets into the stage-8
 # registers in the SPEF
 [[fault]]
 name    = "stage_slowed"
 build   = "python3 tests/faults/slow_stage_spef.py build/final/padauk_lora.spef"
-command = "make stage-slack"
+command = "make stage-slack-1200"
 says    = "above the worst stage 8 (limit 65 ps)"
-needs   = ["build/final/padauk_lora.def", "build/final/padauk_lora.spef"]
-
-# utilization: every SDFHx1 of the routed DEF upsized to SDFHx4
-[[fault]]
-name    = "flops_upsized"
-build   = "python3 tests/faults/upsize_scan_flops.py build/final/padauk_lora.def"
-command = "make utilization"
-says    = "lies outside 52 +/- 1%"
-needs   = ["build/final/padauk_lora.def"]
-
-# slvt-share: SLVT twins for the RVT inverters, buffers and two-input
-# gates of the routed DEF
-[[fault]]
-name    = "slvt_swapped"
-build   = "python3 tests/faults/swap_slvt.py build/final/padauk_lora.def"
-command = "make slvt-share"
-says    = "slvt_share: FAIL SLVT share"
-needs   = ["build/final/padauk_lora.def"]
-
-# scan-shift: the scan input of the 501st flop of chain 3 tied to 0 in the
-# routed netlist
-[[fault]]
-name    = "scan_link_cut"
-build   = "python3 tests/faults/cut_scan_link.py build/final/padauk_lora.v build/place/scan_chains.txt"
-command = "make scan-shift CHECK_NETLIST=build/final/padauk_lora.v"
-says    = "scan_shift: chain 3 after"
-needs   = ["build/final/padauk_lora.v", "build/place/scan_chains.txt", "build/checks/cells/*.v"]
-
-# reset-check: the stage-9 chunk sum of the FP32 adder without its reset
-# in the RTL
-[[fault]]
-name    = "reset_removed"
-patch   = "tests/faults/reset_removed.patch"
-command = "make reset-check"
-says    = "fp32_adder.sum_9 is ffffffff after reset"
-needs   = ["build/checks/cells/*.v"]
-
-# floorplan-check: the east activation bank of the placed DEF mirrored
-# from N to FN, its pins turned away from the channel
-[[fault]]
-name    = "macro_mirrored"
-build   = "python3 tests/faults/mirror_macro.py build/place/padauk_lora.place.def"
-command = "make floorplan-check"
-says    = "activations.banks[1].ring.u_macro (pins east) do not face each other"
-needs   = ["build/place/padauk_lora.place.def", "build/place/scan_chains.txt"]
-
-# floorplan-check: the spare cluster farthest from the others deleted
-# from the placed DEF, its two flops taken off their scan chains
-[[fault]]
-name    = "spare_cluster_dropped"
-build   = "python3 tests/faults/drop_spare_cluster.py build/place/padauk_lora.place.def build/place/scan_chains.txt"
-command = "make floorplan-check"
-says    = "FAIL  spare reach"
-needs   = ["build/place/padauk_lora.place.def", "build/place/scan_chains.txt"]
-
-# floorplan-check: base_data[0] and res_data[0] of the placed DEF change
-# places, so the lowest pair of lane 0 stands in reverse order
-[[fault]]
-name    = "west_pins_swapped"
-build   = "python3 tests/faults/swap_west_pins.py build/place/padauk_lora.place.def"
-command = "make floorplan-check"
-says    = "data pin 0 from the south is res_data[0], not base_data[0]"
-needs   = ["build/place/padauk_lora.place.def", "build/place/scan_chains.txt"]
-
-# engine-window: run 20's port slacks with base_valid 4 ps short of setup
-# at SS, which leave the engine's clock no lateness. The command writes
-# run 20's slacks itself where the fault has not, since the sign-off run
-# that it would read is still in progress.
-[[fault]]
-name    = "engine_window_empty"
-build   = "python3 tests/faults/late_engine_window.py build/signoff-window-fault"
-command = "python3 tests/faults/late_engine_window.py --clean build/signoff-window-fault && make engine-window SIGNOFF_OUT=build/signoff-window-fault"
-says    = "FAIL  the window is empty"
-needs   = []
+needs   = ["build/final/padauk_lora.def", "build/final/padauk_lora.spef", "build/constraints/func_1200.sdc"]

@@ -124,6 +124,9 @@ localparam bit [11:0] ADDRESS_ERRORS   = 12'h01c;
 localparam bit [11:0] ADDRESS_ACTIVE   = 12'h020;
 localparam bit [31:0] ID_VALUE         = 32'h504c5241;
 localparam bit [31:0] CONTROL_MASK     = 32'h00001f01;
+localparam bit [31:0] ACTIVE_VALID     = 32'h80000000;
+localparam bit [31:0] ACTIVE_BUSY      = 32'h00010000;
+localparam bit [7:0]  REVISION_VALUE   = 8'h01;
 
 string    test_name = "workload";
 int       seed = 1;
@@ -328,8 +331,11 @@ class Segment;
   int         tag_error_percent;
   int         hold_beat;
   bit         hold_released;
+  bit         hold_last_base;
+  bit         last_base_released;
   longint     last_act_edge;
   longint     descriptor_edge;
+  longint     first_raise_edge;
   longint     first_request_edge;
   longint     first_accept_edge;
   longint     last_accept_edge;
@@ -338,6 +344,7 @@ class Segment;
 
   function new();
     descriptor_edge = -1;
+    first_raise_edge = -1;
     first_request_edge = -1;
     first_accept_edge = -1;
     last_accept_edge = -1;
@@ -346,6 +353,8 @@ class Segment;
     tag_error_percent = 0;
     hold_beat = -1;
     hold_released = 1'b0;
+    hold_last_base = 1'b0;
+    last_base_released = 1'b0;
     last_act_edge = -1;
   endfunction
 
@@ -515,6 +524,12 @@ longint    request_valid_edges = 0;
 longint    back_to_back_accepts = 0;
 longint    last_base_accept_edge = -10;
 
+// Segments whose first tile request has been raised and whose last
+// result beat has not yet left, and the clk edges spent in the columns
+Segment    open_segments[$];
+longint    column_cycles = 0;
+longint    word_cycles = 0;
+
 int        latency_min = 1 << 30;
 int        latency_max = 0;
 longint    results_checked = 0;
@@ -553,6 +568,9 @@ function automatic void sources_reset();
   weight_errors = 0;
   tag_errors = 0;
   requant_saturated = 0;
+  open_segments.delete();
+  column_cycles = 0;
+  word_cycles = 0;
   foreach (segments[i])
     segments[i].done = 1'b1;
 endfunction
@@ -630,6 +648,14 @@ function automatic void weight_source();
   // tile requests
   if (wt_req_valid)
     request_valid_edges++;
+  if (wt_req_valid && !request_waiting && expected_requests.size() > 0) begin
+    Segment segment;
+    segment = segments[expected_requests[0].segment];
+    if (segment.first_raise_edge < 0) begin
+      segment.first_raise_edge = edge_count;
+      open_segments.push_back(segment);
+    end
+  end
   if (request_waiting && (!wt_req_valid || {wt_req_adapter, wt_req_tile} != request_fields))
     fail("wt_req_valid fell or its fields changed before wt_req_ready");
   if (wt_req_valid && wt_req_ready) begin
@@ -747,6 +773,15 @@ endfunction
 // Base output engine
 // ----------------------------------------------------------------------
 
+function automatic bit last_base_held();
+  Segment segment;
+  if (base_queue.size() == 0)
+    return 1'b0;
+  segment = base_queue[0];
+  return segment.hold_last_base && !segment.last_base_released &&
+         base_pass == segment.tokens * segment.tiles - 1 && base_count == 255;
+endfunction
+
 function automatic void base_engine();
   if ($isunknown(base_ready))
     fail("base_ready unknown");
@@ -801,7 +836,7 @@ function automatic void base_engine();
   end
 
   if (!(base_valid && !base_ready)) begin
-    if (base_queue.size() > 0 && chance(base_valid_percent)) begin
+    if (base_queue.size() > 0 && !last_base_held() && chance(base_valid_percent)) begin
       Segment segment;
       int tile;
       int token;
@@ -847,6 +882,12 @@ function automatic void segment_complete(input int id);
   segment = segments[id];
   segment.done = 1'b1;
   segment.last_result_edge = edge_count;
+  foreach (open_segments[i])
+    if (open_segments[i].id == id) begin
+      open_segments.delete(i);
+      break;
+    end
+  word_cycles += (segment.slices + segment.tiles) * segment.tokens * 256 * 4 / columns;
   tokens_done += segment.tokens;
   segments_done++;
   requant_saturated += segment.saturated;
@@ -903,6 +944,40 @@ function automatic void result_checker();
 endfunction
 
 // ----------------------------------------------------------------------
+// Segment occupancy
+// ----------------------------------------------------------------------
+
+// BUSY and STALLS follow the ports edge by edge. The history keeps, for
+// each recent clk edge, whether a segment was open and whether a compute
+// reset left the compute domain's state unknown at that edge.
+localparam int HISTORY = 1024;
+
+bit busy_history[HISTORY];
+bit unsure_history[HISTORY];
+
+function automatic void track_occupancy();
+  bit completed;
+  bit in_columns;
+  completed = (last_completion_edge == edge_count);
+
+  // A segment enters the columns on the second edge after its first tile
+  // request is accepted. One that waits behind the segment before it is
+  // covered by that segment's own time in the columns.
+  in_columns = completed;
+  foreach (open_segments[i])
+    if (open_segments[i].first_request_edge >= 0 && edge_count >= open_segments[i].first_request_edge + 2)
+      in_columns = 1'b1;
+  if (in_columns)
+    column_cycles++;
+  busy_history[edge_count % HISTORY] = completed || open_segments.size() > 0;
+  unsure_history[edge_count % HISTORY] = !rst_n || release_edges <= 2;
+endfunction
+
+function automatic longint expected_stalls();
+  return column_cycles - word_cycles;
+endfunction
+
+// ----------------------------------------------------------------------
 // Compute clock edge
 // ----------------------------------------------------------------------
 
@@ -931,6 +1006,7 @@ always @(posedge clk) begin
     activation_source();
     base_engine();
   end
+  track_occupancy();
 end
 
 // ======================================================================
@@ -951,6 +1027,8 @@ bit [31:0]  ahb_read_data[int];
 int         ahb_waits[int];
 bit         ahb_complete[int];
 bit         ahb_abandoned[int];
+longint     ahb_address_edge[int];
+longint     ahb_complete_edge[int];
 int         ahb_next_id = 0;
 int         ahb_waits_max = 0;
 bit         ahb_address_active = 1'b0;
@@ -1015,6 +1093,7 @@ always @(posedge hclk) begin
     if (ahb_hready) begin
       if (ahb_data_active) begin
         ahb_complete[ahb_data_op.id] = 1'b1;
+        ahb_complete_edge[ahb_data_op.id] = edge_count;
         ahb_abandoned[ahb_data_op.id] = 1'b0;
         ahb_waits[ahb_data_op.id] = ahb_data_waits;
         ahb_read_data[ahb_data_op.id] = ahb_data_op.select ? ahb_hrdata : 32'h0;
@@ -1026,6 +1105,7 @@ always @(posedge hclk) begin
       if (ahb_address_active) begin
         ahb_data_op = ahb_address_op;
         ahb_data_active = 1'b1;
+        ahb_address_edge[ahb_address_op.id] = edge_count;
         ahb_hwdata <= ahb_address_op.write ? ahb_address_op.wdata : $urandom;
         ahb_data_selected <= ahb_address_op.select;
       end else begin
@@ -1074,6 +1154,58 @@ function automatic bit snapshot_address(input bit [11:0] address);
   return address[11:2] >= 10'h004 && address[11:2] <= 10'h008;
 endfunction
 
+// ----------------------------------------------------------------------
+// STATUS and BUSY judges
+// ----------------------------------------------------------------------
+
+function automatic void check_status_fields(input bit [31:0] data);
+  if (data[31:16] != 16'h0 || data[15:8] != REVISION_VALUE || data[7:2] != 6'h0)
+    fail($sformatf("STATUS read 0x%08x, expected REVISION 0x%02x and zeros outside [15:8] and [1:0]",
+                   data, REVISION_VALUE));
+endfunction
+
+// The snapshot of a read is taken at some clk edge after the address
+// phase and before the read completes. BUSY is judged only where every
+// edge of that window agrees.
+localparam int WINDOW_IDLE  = 0;
+localparam int WINDOW_BUSY  = 1;
+localparam int WINDOW_MIXED = 2;
+localparam int WINDOW_RESET = 3;
+
+int busy_windows[4] = '{default: 0};
+
+function automatic int busy_window(input longint first, input longint last);
+  bit seen_busy;
+  bit seen_idle;
+  seen_busy = 1'b0;
+  seen_idle = 1'b0;
+  if (first < 0 || last - first >= HISTORY)
+    return WINDOW_RESET;
+  for (longint position = first; position <= last; position++) begin
+    if (unsure_history[position % HISTORY])
+      return WINDOW_RESET;
+    if (busy_history[position % HISTORY])
+      seen_busy = 1'b1;
+    else
+      seen_idle = 1'b1;
+  end
+  if (seen_busy && seen_idle)
+    return WINDOW_MIXED;
+  return seen_busy ? WINDOW_BUSY : WINDOW_IDLE;
+endfunction
+
+function automatic void check_busy(input int id, input bit [31:0] data);
+  int window;
+  window = busy_window(ahb_address_edge[id], ahb_complete_edge[id]);
+  busy_windows[window]++;
+  if (window == WINDOW_BUSY && !data[16])
+    fail($sformatf("ACTIVE 0x%08x shows BUSY 0, while a segment was open from clk edge %0d to %0d",
+                   data, ahb_address_edge[id], ahb_complete_edge[id]));
+  if (window == WINDOW_IDLE && data[16])
+    fail($sformatf("ACTIVE 0x%08x shows BUSY 1, while no segment was open from clk edge %0d to %0d",
+                   data, ahb_address_edge[id], ahb_complete_edge[id]));
+endfunction
+
 task automatic ahb_write_now(input bit [11:0] address, input bit [31:0] data);
   int id;
   id = ahb_issue(1'b1, address, data);
@@ -1089,8 +1221,12 @@ task automatic ahb_read_now(input bit [11:0] address, output bit [31:0] data, in
   id = ahb_issue(1'b0, address, 32'h0);
   ahb_wait(id);
   data = ahb_read_data.exists(id) ? ahb_read_data[id] : 32'hx;
-  if (!ahb_complete.exists(id))
+  if (!ahb_complete.exists(id) || ahb_abandoned[id])
     return;
+  if (address[11:2] == ADDRESS_STATUS[11:2])
+    check_status_fields(data);
+  if (address[11:2] == ADDRESS_ACTIVE[11:2] && !compute_in_reset)
+    check_busy(id, data);
   if (!snapshot_address(address) || compute_in_reset) begin
     if (ahb_waits[id] != 0)
       fail($sformatf("read of 0x%03x took %0d wait states, expected none", address, ahb_waits[id]));
@@ -1103,10 +1239,14 @@ task automatic ahb_read_now(input bit [11:0] address, output bit [31:0] data, in
     ahb_waits_max = ahb_waits[id];
 endtask
 
+// BUSY of an ACTIVE read outside a compute reset is judged by the
+// occupancy model, so the expected value leaves it out.
 task automatic ahb_expect_now(input bit [11:0] address, input bit [31:0] expected, input string what,
                               input bit compute_in_reset, output bit [31:0] data);
+  bit [31:0] mask;
   ahb_read_now(address, data, compute_in_reset);
-  if (data !== expected)
+  mask = (address[11:2] == ADDRESS_ACTIVE[11:2] && !compute_in_reset) ? ~ACTIVE_BUSY : '1;
+  if ((data & mask) !== (expected & mask))
     fail($sformatf("%s: read 0x%03x gave 0x%08x, expected 0x%08x", what, address, data, expected));
 endtask
 
@@ -1122,7 +1262,7 @@ task automatic wait_config_now(input string what);
   end while (status[1] && polls < 100);
   if (status[1])
     fail($sformatf("%s: CONFIG_PENDING never cleared", what));
-  ahb_expect_now(ADDRESS_ACTIVE, (control_value & CONTROL_MASK) | 32'h80000000, {what, ": ACTIVE"}, 1'b0, data);
+  ahb_expect_now(ADDRESS_ACTIVE, (control_value & CONTROL_MASK) | ACTIVE_VALID, {what, ": ACTIVE"}, 1'b0, data);
 endtask
 
 // ----------------------------------------------------------------------
@@ -1217,10 +1357,17 @@ initial begin
   end
 end
 
+// A test can lengthen each low phase of hclk at random. The number of clk
+// edges between a snapshot and the hclk edge that reads it back then
+// changes from read to read, which a fixed ratio of the periods never does.
+real hclk_jitter = 0.0;
+
 initial begin
   #0.37;
   forever begin
     #(hclk_period / 2.0);
+    if (!hclk && hclk_jitter > 0.0)
+      #(hclk_jitter * real'($urandom % 1000) / 1000.0);
     hclk = ~hclk;
   end
 end
@@ -1274,6 +1421,22 @@ initial begin : idle_agent
   end
 end
 
+// Background reads of ACTIVE during traffic, each judged for BUSY
+bit active_polling = 1'b0;
+
+initial begin : active_poller
+  bit [31:0] data;
+  forever begin
+    while (!active_polling)
+      @(posedge hclk);
+    ahb_read(ADDRESS_ACTIVE, data);
+    if (!data[31])
+      fail($sformatf("ACTIVE 0x%08x shows no VALID during traffic", data));
+    repeat (random_range(0, 15))
+      @(posedge hclk);
+  end
+end
+
 task automatic wait_until_edge(input longint target);
   /* verilator no_inline_task */
   while (edge_count < target)
@@ -1291,6 +1454,7 @@ task automatic check_counters(input string what);
   ahb_expect(ADDRESS_TOKENS, tokens_done, {what, ": TOKENS"});
   ahb_expect(ADDRESS_SEGMENTS, segments_done, {what, ": SEGMENTS"});
   ahb_expect(ADDRESS_ERRORS, expected_errors(), {what, ": ERRORS"});
+  ahb_expect(ADDRESS_STALLS, 32'(expected_stalls()), {what, ": STALLS"});
 endtask
 
 // Compute reset alone, pin edges placed anywhere in the clock period
@@ -1389,6 +1553,9 @@ initial begin
     fail("results still outstanding at the end");
   note($sformatf("%0d result beats checked, latency %0d to %0d cycles, %0d segments, %0d tokens, at most %0d AHB-Lite wait states",
                  results_checked, latency_min, latency_max, segments_done, tokens_done, ahb_waits_max));
+  note($sformatf("ACTIVE reads judged for BUSY: %0d open throughout, %0d idle throughout, %0d either, %0d near a compute reset",
+                 busy_windows[WINDOW_BUSY], busy_windows[WINDOW_IDLE], busy_windows[WINDOW_MIXED],
+                 busy_windows[WINDOW_RESET]));
   if (failing || error_count != 0) begin
     wait (0);
   end

@@ -49,7 +49,12 @@ endtask
 
 function automatic bit [31:0] active_value(input bit [31:0] control);
   /* verilator no_inline_task */
-  return (control & CONTROL_MASK) | 32'h80000000;
+  return (control & CONTROL_MASK) | ACTIVE_VALID;
+endfunction
+
+function automatic bit [31:0] active_fields(input bit [31:0] data);
+  /* verilator no_inline_task */
+  return data & ~ACTIVE_BUSY;
 endfunction
 
 task automatic expect_compute_reset_status(input string what);
@@ -75,6 +80,14 @@ task automatic expect_counters_in_reset(input string what);
   ahb_expect(ADDRESS_ACTIVE, 32'h0, {what, ": ACTIVE in compute reset"}, 1'b1);
 endtask
 
+// The background reads must have met both an open segment and an idle
+// block, or BUSY went unjudged.
+task automatic expect_busy_classes(input string what);
+  if (busy_windows[WINDOW_BUSY] == 0 || busy_windows[WINDOW_IDLE] == 0)
+    fail($sformatf("%s: ACTIVE reads found %0d windows with a segment open throughout and %0d idle throughout",
+                   what, busy_windows[WINDOW_BUSY], busy_windows[WINDOW_IDLE]));
+endtask
+
 task automatic run_segment(input int adapter, input int tokens, input int slices, input int tiles,
                            input int scale, input int style);
   Segment segment;
@@ -93,6 +106,8 @@ task automatic test_workload();
   bit [31:0] stalls;
 
   set_traffic(100, 100, 100, 100);
+  active_polling = 1'b1;
+  cycles(200);
   for (int i = 0; i < 7; i++) begin
     Segment segment;
     segment = make_segment(random_range(0, 255), 2, 4, 4, random_range(-6, -3), STYLE_NORMAL);
@@ -102,6 +117,9 @@ task automatic test_workload();
   wait_first_result(list[2], 100);
   check_tokens_during_traffic("workload");
   wait_idle();
+  cycles(200);
+  active_polling = 1'b0;
+  expect_busy_classes("workload");
 
   span = list[6].last_result_edge - list[0].last_result_edge;
   tokens = 0;
@@ -132,6 +150,7 @@ task automatic random_framing(input Segment segment);
 endtask
 
 task automatic test_random();
+  active_polling = 1'b1;
   for (int i = 0; i < 256; i++)
     case (random_range(0, 9))
       0, 1:    Weights::style[i] = STYLE_WIDE;
@@ -167,6 +186,8 @@ task automatic test_random();
     check_counters($sformatf("random batch %0d", batch));
     set_control({19'b0, 5'($urandom), 7'b0, 1'b1});
   end
+  active_polling = 1'b0;
+  expect_busy_classes("random");
 endtask
 
 // ----------------------------------------------------------------------
@@ -507,18 +528,39 @@ endtask
 
 // A one-token segment whose up tile is held back, so that its values are
 // requantized while the columns wait for the tile. The count must show
-// before the first pass opens.
+// before the first pass opens. The requantizer finishes later with two
+// columns than with four, so ERRORS is polled up to a bound, and each read
+// on the way may show only part of the segment's count.
+localparam int LATE_UP_TILE_BOUND = 4000;
+
 task automatic late_up_tile_segment();
   Segment segment;
+  bit [31:0] errors_before;
+  bit [31:0] errors_after;
+  bit [31:0] data;
+  longint start;
   hold_up_tiles = 1'b1;
   segment = saturation_segment(1, 1, 1, 8'h38, 0);
   queue_saturation(segment, 9, "one token, up tile late");
   while (segment.last_act_edge < 0 || tile_jobs.size() == 0 || !tile_jobs[0].tile[2])
     @(posedge clk);
-  cycles(400);
+
+  errors_before = expected_errors();
+  errors_after = expected_errors(segment.saturated);
+  start = edge_count;
+  do begin
+    ahb_read(ADDRESS_ERRORS, data);
+    if (data[23:0] != errors_after[23:0] || data[31:24] < errors_before[31:24] || data[31:24] > errors_after[31:24])
+      fail($sformatf("ERRORS 0x%08x while the columns wait for the up tile, expected 0x%08x to 0x%08x",
+                     data, errors_before, errors_after));
+  end while (data != errors_after && edge_count - start < LATE_UP_TILE_BOUND);
+  if (data != errors_after)
+    fail($sformatf("ERRORS 0x%08x %0d cycles after the up tile was requested, expected 0x%08x",
+                   data, edge_count - start, errors_after));
+  else
+    note($sformatf("saturation count complete %0d cycles after the up tile was requested", edge_count - start));
   if (segment.first_accept_edge >= 0)
     fail("a pass opened while its up tile was held back");
-  ahb_expect(ADDRESS_ERRORS, expected_errors(segment.saturated), "ERRORS while the columns wait for the up tile");
   hold_up_tiles = 1'b0;
   wait_idle();
   check_counters("one token, up tile late");
@@ -666,9 +708,45 @@ task automatic restart_after_compute_reset(input string what);
     ahb_read(ADDRESS_ACTIVE, data);
     polls++;
   end while (!data[31] && polls < 50);
-  if (data !== active_value(control_value))
+  if (active_fields(data) !== active_value(control_value))
     fail($sformatf("%s: ACTIVE 0x%08x after compute reset, expected 0x%08x", what, data, active_value(control_value)));
   ahb_expect(ADDRESS_CONTROL, control_value, {what, ": CONTROL after compute reset"});
+endtask
+
+// Two reads issued as the compute reset ends, the first taking the first
+// hclk cycle after it. The fabric side still sees the reset in that
+// cycle, so a first ACTIVE read returns zero at once. A second ACTIVE
+// read may already take a snapshot, but no segment can have started
+// before the configuration arrives.
+task automatic reads_after_compute_reset(input bit status_first, input string what);
+  int active_id;
+  int status_id;
+  bit [31:0] active;
+  bit [31:0] status;
+  if (ahb_ops.size() != 0 || ahb_address_active || ahb_data_active)
+    fail($sformatf("%s: bus busy as the compute reset ends", what));
+  if (status_first) begin
+    status_id = ahb_issue(1'b0, ADDRESS_STATUS, 32'h0);
+    active_id = ahb_issue(1'b0, ADDRESS_ACTIVE, 32'h0);
+  end else begin
+    active_id = ahb_issue(1'b0, ADDRESS_ACTIVE, 32'h0);
+    status_id = ahb_issue(1'b0, ADDRESS_STATUS, 32'h0);
+  end
+  ahb_wait(active_id);
+  ahb_wait(status_id);
+  active = ahb_read_data[active_id];
+  status = ahb_read_data[status_id];
+
+  check_status_fields(status);
+  if (!status[1])
+    fail($sformatf("%s: STATUS 0x%08x right after a compute reset shows no CONFIG_PENDING", what, status));
+  if (status_first) begin
+    if (active[16])
+      fail($sformatf("%s: ACTIVE 0x%08x in the second hclk cycle after a compute reset shows BUSY", what, active));
+  end else if (active !== 32'h0 || ahb_waits[active_id] != 0) begin
+    fail($sformatf("%s: ACTIVE read in the first hclk cycle after a compute reset gave 0x%08x after %0d wait states",
+                   what, active, ahb_waits[active_id]));
+  end
 endtask
 
 task automatic test_compute_reset();
@@ -703,6 +781,12 @@ task automatic test_compute_reset();
   queue_segment(segment);
   run_segment(random_range(0, 255), 2, 2, 2, -4, STYLE_NORMAL);
   wait_descriptor(segment, 900);
+
+  // The last snapshot before the reset holds BUSY 1, and reads during
+  // the reset must still return zero in every bit
+  ahb_read(ADDRESS_ACTIVE, data);
+  if (!data[16])
+    fail($sformatf("ACTIVE 0x%08x in the down projection shows BUSY 0", data));
   fork
     compute_reset(80);
     begin
@@ -723,6 +807,7 @@ task automatic test_compute_reset();
   queue_segment(segment);
   wait_first_result(segment, 300);
   compute_reset(20);
+  reads_after_compute_reset(1'b0, "reset in up passes");
   cycles(1);
   segment = make_segment(random_range(0, 255), 2, 1, 1, -4, STYLE_NORMAL);
   queue_segment(segment);
@@ -737,6 +822,7 @@ task automatic test_compute_reset();
   while (!(tile_jobs.size() > 0 && tile_beat_index > 200))
     @(posedge clk);
   compute_reset(3);
+  reads_after_compute_reset(1'b1, "reset in a weight tile");
   run_segment(random_range(0, 255), 3, 1, 2, -4, STYLE_NORMAL);
   restart_after_compute_reset("after reset in a weight tile");
   wait_idle();
@@ -809,13 +895,41 @@ task automatic test_fabric_reset();
   queue_saturation(saturation_segment(2, 2, 1, 8'h38, 5), 20, "scale 0 across a fabric reset");
   run_segment(random_range(0, 255), 2, 1, 2, -4, STYLE_NORMAL);
   wait_descriptor(segment, 900);
-  #(hclk_period * ($urandom % 1000) / 1000.0);
-  fabric_reset_assert();
-  repeat (3)
-    @(posedge hclk);
-  fabric_reset_release();
+  for (int order = 0; order < 2; order++) begin
+    int active_id;
+    int status_id;
+    string active_place;
+    string status_place;
+    active_place = "first";
+    status_place = "second";
+    if (order == 1) begin
+      active_place = "second";
+      status_place = "first";
+    end
+    #(hclk_period * ($urandom % 1000) / 1000.0);
+    fabric_reset_assert();
+    repeat (3 - order)
+      @(posedge hclk);
+    if (order == 0) begin
+      active_id = ahb_issue(1'b0, ADDRESS_ACTIVE, 32'h0);
+      status_id = ahb_issue(1'b0, ADDRESS_STATUS, 32'h0);
+    end else begin
+      status_id = ahb_issue(1'b0, ADDRESS_STATUS, 32'h0);
+      active_id = ahb_issue(1'b0, ADDRESS_ACTIVE, 32'h0);
+    end
+    fabric_reset_release();
+    ahb_wait(active_id);
+    ahb_wait(status_id);
+    data = ahb_read_data[active_id];
+    check_busy(active_id, data);
+    if (active_fields(data) !== active_value(32'h0000_1b01) || !data[16])
+      fail($sformatf("ACTIVE read %s after a fabric reset in mid-segment gave 0x%08x, expected 0x%08x",
+                     active_place, data, active_value(32'h0000_1b01) | ACTIVE_BUSY));
+    if (ahb_read_data[status_id] !== {16'h0, REVISION_VALUE, 8'h00})
+      fail($sformatf("STATUS read %s after a fabric reset in mid-segment gave 0x%08x, expected 0x%08x",
+                     status_place, ahb_read_data[status_id], {16'h0, REVISION_VALUE, 8'h00}));
+  end
   ahb_expect(ADDRESS_CONTROL, 32'h0000_0001, "CONTROL after fabric reset");
-  ahb_expect(ADDRESS_ACTIVE, active_value(32'h0000_1b01), "ACTIVE after fabric reset");
   ahb_expect(ADDRESS_ID, ID_VALUE, "ID after fabric reset");
   run_segment(random_range(0, 255), 2, 1, 1, -4, STYLE_NORMAL);
   wait_idle();
@@ -905,7 +1019,7 @@ task automatic test_fabric_reset();
     repeat (12)
       @(posedge hclk);
     ahb_read(ADDRESS_ACTIVE, data);
-    if (data !== active_value(old_control) && data !== active_value(new_control))
+    if (active_fields(data) !== active_value(old_control) && active_fields(data) !== active_value(new_control))
       fail($sformatf("fabric reset %0.3f ns after a CONTROL write left ACTIVE 0x%08x, expected 0x%08x or 0x%08x",
                      0.3125 * trial, data, active_value(old_control), active_value(new_control)));
     ahb_expect(ADDRESS_CONTROL, 32'h0000_0001, "CONTROL after fabric reset trial");
@@ -1000,9 +1114,9 @@ task automatic lone_segment(input int tokens, output longint down_cycles, output
   span = int'(segment.last_result_edge - segment.first_request_edge);
   note($sformatf("lone segment of %0d tokens: %0d cycles to the first up pass, %0d stall cycles in %0d",
                  tokens, down_cycles, stalls, span));
-  if (stalls > span - busy + 3 || stalls < span - busy - 3)
-    fail($sformatf("STALLS counted %0d cycles for a lone segment in progress for %0d cycles with %0d busy",
-                   stalls, span, busy));
+  if (stalls != span - 1 - busy)
+    fail($sformatf("STALLS counted %0d cycles for a lone segment in the columns for %0d cycles with %0d busy",
+                   stalls, span - 1, busy));
 endtask
 
 task automatic test_dr1();
@@ -1126,8 +1240,91 @@ task automatic test_dr4();
 endtask
 
 // ----------------------------------------------------------------------
-// AHB-Lite register rules, ENABLE and SCALE_BIAS
+// AHB-Lite register rules, ENABLE, SCALE_BIAS and BUSY
 // ----------------------------------------------------------------------
+
+// Drain: ENABLE written 0, then ACTIVE read until one snapshot shows
+// VALID 1, ENABLE 0 and BUSY 0. Every segment that had started must then
+// have returned its last result.
+task automatic drain(input string what);
+  bit [31:0] data;
+  int reads;
+  ahb_write(ADDRESS_CONTROL, control_value & ~32'h1);
+  control_value = control_value & ~32'h1;
+  reads = 0;
+  do begin
+    ahb_read(ADDRESS_ACTIVE, data);
+    reads++;
+  end while (!(data[31] && !data[0] && !data[16]) && reads < 2000);
+  if (!(data[31] && !data[0] && !data[16]))
+    fail($sformatf("%s: ACTIVE 0x%08x, no drain after %0d reads", what, data, reads));
+  if (open_segments.size() != 0 || result_fifo.size() != 0)
+    fail($sformatf("%s: drained with %0d segments started and %0d results still to leave",
+                   what, open_segments.size(), result_fifo.size()));
+  note($sformatf("%s: drained after %0d ACTIVE reads", what, reads));
+endtask
+
+// BUSY must be 1 in the cycle after the first tile request is accepted,
+// before the segment reaches the columns, and until the last result beat
+// has left, up to the latency after the passes end. Each lone segment
+// waits with wt_req_ready low at its first tile request and with its last
+// base beat held back, and each is let go a number of clk cycles after an
+// ACTIVE read begins that grows from segment to segment, so that the
+// snapshots sweep over both ends of the segment.
+task automatic sweep_segment_ends(input int count);
+  for (int offset = 0; offset < count; offset++) begin
+    Segment segment;
+    int id;
+    segment = make_segment(random_range(0, 255), 1, 1, 1, -4, STYLE_NORMAL);
+    segment.hold_last_base = 1'b1;
+    wt_req_ready_percent = 0;
+    queue_segment(segment);
+    for (int waited = 0; segment.first_raise_edge < 0 && waited < 5000; waited++)
+      @(posedge clk);
+    if (segment.first_raise_edge < 0)
+      fail($sformatf("end sweep %0d: the first tile request was never raised", offset));
+    @(posedge hclk);
+    id = ahb_issue(1'b0, ADDRESS_ACTIVE, 32'h0);
+    cycles(offset);
+    wt_req_ready_percent = 100;
+    ahb_wait(id);
+    check_busy(id, ahb_read_data[id]);
+
+    for (int waited = 0; !(last_base_held() && base_queue[0] == segment) && waited < 20000; waited++)
+      @(posedge clk);
+    if (!last_base_held())
+      fail($sformatf("end sweep %0d: the last base beat was never due", offset));
+    @(posedge hclk);
+    id = ahb_issue(1'b0, ADDRESS_ACTIVE, 32'h0);
+    cycles(offset);
+    segment.last_base_released = 1'b1;
+    ahb_wait(id);
+    check_busy(id, ahb_read_data[id]);
+    wait_idle();
+  end
+endtask
+
+// Reads of ACTIVE at spacings of zero to five idle hclk cycles, each
+// expected to give the same value
+task automatic active_read_train(input int count, input bit [31:0] expected, input string what);
+  int ids[$];
+  for (int read = 0; read < count; read++) begin
+    if (read % 6 != 0 && ids.size() > 0) begin
+      ahb_wait(ids[$]);
+      repeat (read % 6 - 1)
+        @(posedge hclk);
+    end
+    ids.push_back(ahb_issue(1'b0, ADDRESS_ACTIVE, 32'h0));
+  end
+  ahb_wait(ids[$]);
+  foreach (ids[i]) begin
+    bit [31:0] data;
+    data = ahb_read_data[ids[i]];
+    check_busy(ids[i], data);
+    if (data !== expected)
+      fail($sformatf("%s: ACTIVE read %0d of %0d gave 0x%08x, expected 0x%08x", what, i + 1, count, data, expected));
+  end
+endtask
 
 task automatic test_ahb();
   bit [31:0] data;
@@ -1136,6 +1333,8 @@ task automatic test_ahb();
   longint ready_before;
   longint requests_before;
   Segment first;
+  Segment list[$];
+  bit disabled;
   int id;
   int status_id;
   bit [11:0] unlisted[7];
@@ -1146,8 +1345,8 @@ task automatic test_ahb();
   ahb_expect(12'h003, ID_VALUE, "ID at byte 3");
   ahb_expect(ADDRESS_CONTROL, 32'h0000_0001, "CONTROL reset value");
   ahb_read(ADDRESS_STATUS, data);
-  if (data[31:2] != 0 || data[0])
-    fail($sformatf("STATUS 0x%08x out of reset", data));
+  if (data[31:16] != 16'h0 || data[15:8] != REVISION_VALUE || data[7:2] != 6'h0 || data[0])
+    fail($sformatf("STATUS 0x%08x out of reset, expected REVISION 0x%02x", data, REVISION_VALUE));
   ahb_expect(ADDRESS_ACTIVE, 32'h8000_0001, "ACTIVE out of reset");
   check_counters("out of reset");
 
@@ -1159,6 +1358,7 @@ task automatic test_ahb();
   ahb_write(ADDRESS_TOKENS, 32'h0000_0077);
   ahb_write(ADDRESS_ERRORS, 32'h00ff_ffff);
   ahb_expect(ADDRESS_ID, ID_VALUE, "ID after a write");
+  ahb_read(ADDRESS_STATUS, data);
   ahb_expect(ADDRESS_TOKENS, 32'h0, "TOKENS after a write");
   ahb_expect(ADDRESS_ERRORS, 32'h0, "ERRORS after a write");
   unlisted = '{12'h00c, 12'h024, 12'h028, 12'h040, 12'h100, 12'h804, 12'hffc};
@@ -1283,5 +1483,76 @@ task automatic test_ahb();
   set_control(32'h0000_0001);
   wait_idle();
   check_counters("ahb");
+
+  // BUSY in mid-segment, then a drain with descriptors still queued
+  set_traffic(90, 90, 90, 90);
+  list.delete();
+  for (int i = 0; i < 4; i++) begin
+    list.push_back(make_segment(random_range(0, 255), 1 + i % 2, 1 + i % 2, 2, -4, STYLE_NORMAL));
+    queue_segment(list[i]);
+  end
+  wait_descriptor(list[0], 300);
+  ahb_read(ADDRESS_ACTIVE, data);
+  if (!data[16])
+    fail($sformatf("ACTIVE 0x%08x in mid-segment shows BUSY 0", data));
+  drain("drain in mid-traffic");
+  if (base_queue.size() == 0)
+    fail("no segment was left queued by the drain");
+  requests_before = request_valid_edges;
+  cycles(2000);
+  ahb_read(ADDRESS_ACTIVE, data);
+  if (data[16] || data[0])
+    fail($sformatf("ACTIVE 0x%08x after the drain, expected ENABLE 0 and BUSY 0", data));
+  if (request_valid_edges != requests_before)
+    fail("a tile request followed the drain before ENABLE was set again");
+  set_control(32'h0000_0001);
+  wait_idle();
+  check_counters("after the drain");
+  set_traffic(100, 100, 100, 100);
+  sweep_segment_ends(12);
+  check_counters("segment end sweep");
+
+  // DR-32: ENABLE cleared while a segment's first tile request waits
+  set_traffic(100, 0, 100, 100);
+  segment = make_segment(random_range(0, 255), 1, 1, 1, -4, STYLE_NORMAL);
+  queue_segment(segment);
+  for (int waited = 0; segment.first_raise_edge < 0 && waited < 5000; waited++)
+    @(posedge clk);
+  if (segment.first_raise_edge < 0)
+    fail("DR-32: the first tile request was never raised");
+  ahb_write(ADDRESS_CONTROL, 32'h0000_0000);
+  control_value = 32'h0;
+  disabled = 1'b0;
+  for (int read = 0; read < 8 || (!disabled && read < 40); read++) begin
+    ahb_read(ADDRESS_ACTIVE, data);
+    if (!data[16] || !data[31] || data[15:1] != 15'h0 || (disabled && data[0]))
+      fail($sformatf("DR-32: ACTIVE 0x%08x while the first tile request waits", data));
+    if (!data[0])
+      disabled = 1'b1;
+  end
+  if (!disabled)
+    fail("DR-32: ENABLE 0 never came into use");
+
+  // DR-33: BUSY held between the snapshot and the read, at jittered hclk
+  // phases, first while the request waits and then while idle
+  hclk_jitter = clk_period;
+  active_read_train(30, ACTIVE_VALID | ACTIVE_BUSY, "DR-33 while the request waits");
+  hclk_jitter = 0.0;
+  if (!wt_req_valid || segment.first_request_edge >= 0)
+    fail("DR-32: the first tile request did not wait for wt_req_ready");
+  set_traffic(100, 100, 100, 100);
+  for (int waited = 0; !segment.done && waited < 20000; waited++)
+    @(posedge clk);
+  if (!segment.done)
+    fail("DR-32: the segment did not complete after wt_req_ready rose");
+  ahb_read(ADDRESS_ACTIVE, data);
+  if (data !== ACTIVE_VALID)
+    fail($sformatf("DR-32: ACTIVE 0x%08x after the segment ended, expected 0x%08x", data, ACTIVE_VALID));
+  hclk_jitter = clk_period;
+  active_read_train(30, ACTIVE_VALID, "DR-33 while idle");
+  hclk_jitter = 0.0;
+  set_control(32'h0000_0001);
+  wait_idle();
+  check_counters("DR-32");
   ahb_idle_select = 1'b0;
 endtask

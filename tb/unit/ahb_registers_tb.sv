@@ -22,6 +22,7 @@ module ahb_registers_tb;
 
   localparam logic [31:0] ID_VALUE         = 32'h504C_5241;
   localparam logic [31:0] CONTROL_RESET    = 32'h0000_0001;
+  localparam logic [7:0]  REVISION         = 8'h01;
   localparam logic [1:0]  HTRANS_IDLE      = 2'b00;
   localparam logic [1:0]  HTRANS_BUSY      = 2'b01;
   localparam logic [1:0]  HTRANS_NONSEQ    = 2'b10;
@@ -83,6 +84,7 @@ module ahb_registers_tb;
   logic              error_wt_framing;
   logic              error_base_tag;
   logic              requant_saturated;
+  logic              segment_busy;
 
   // the only slave on the bus
   assign ahb_hready = ahb_hreadyout;
@@ -134,6 +136,7 @@ module ahb_registers_tb;
 
   bit          counting      = 1'b0;
   bit          error_storm   = 1'b0;
+  bit          busy_level    = 1'b0;
   logic [31:0] model_tokens;
   logic [31:0] model_segments;
   logic [31:0] model_stalls;
@@ -177,6 +180,7 @@ module ahb_registers_tb;
     error_wt_framing  <= error_storm || (counting && $urandom_range(31, 0) == 0);
     error_base_tag    <= error_storm || (counting && $urandom_range(63, 0) == 0);
     requant_saturated <= error_storm || (counting && $urandom_range(47, 0) == 0);
+    segment_busy      <= busy_level;
   end
 
   function automatic logic [31:0] model_word(input logic [11:0] address);
@@ -381,6 +385,7 @@ module ahb_registers_tb;
     do begin
       bus_read(ADDRESS_STATUS, data, waits);
       check(waits == 0, $sformatf("read of STATUS had %0d wait states", waits));
+      check(data[31:2] == {16'd0, REVISION, 6'd0}, $sformatf("STATUS gave %08h, expected REVISION %02h", data, REVISION));
       reads++;
     end while ((data & mask) != expected && reads < WAIT_LIMIT);
     check((data & mask) == expected, $sformatf("STATUS stayed %08h", data));
@@ -405,12 +410,12 @@ module ahb_registers_tb;
     end
   endtask
 
-  task automatic expect_active(input logic [31:0] control);
+  task automatic expect_active(input logic [31:0] control, input logic busy = 1'b0);
     logic [31:0] data;
     int          waits;
     bus_read(ADDRESS_ACTIVE, data, waits);
-    check(data == {1'b1, 18'd0, control[12:8], 7'd0, control[0]},
-          $sformatf("ACTIVE gave %08h for CONTROL %08h", data, control));
+    check(data == {1'b1, 14'd0, busy, 3'd0, control[12:8], 7'd0, control[0]},
+          $sformatf("ACTIVE gave %08h for CONTROL %08h and BUSY %0b", data, control, busy));
     check(waits > 0 && waits < WAIT_LIMIT, $sformatf("read of ACTIVE had %0d wait states", waits));
   endtask
 
@@ -539,6 +544,32 @@ module ahb_registers_tb;
     end_test();
   endtask
 
+  // BUSY is copied with the rest of the snapshot and held until the read
+  // completes. The level changes only between reads, and the reads come
+  // at different spacings, so a value that did not hold would show.
+  task automatic test_busy_snapshot();
+    logic [31:0] data;
+    int          waits;
+    logic        level;
+    start_test("busy_snapshot");
+    counting = 1'b1;
+    for (int round = 0; round < 48; round++) begin
+      level = round < 16 ? 1'b1 : round < 32 ? 1'b0 : 1'($urandom_range(1, 0));
+      busy_level = level;
+      repeat (2 + round % 5) @(posedge clk);
+      repeat (round % 4) @(posedge hclk);
+      bus_read(ADDRESS_ACTIVE, data, waits);
+      check(data == {1'b1, 14'd0, level, 3'd0, 5'h03, 7'd0, 1'b0},
+            $sformatf("ACTIVE gave %08h with BUSY held at %0b", data, level));
+      check(waits > 0 && waits < WAIT_LIMIT, $sformatf("read of ACTIVE had %0d wait states", waits));
+    end
+    counting = 1'b0;
+    busy_level = 1'b0;
+    repeat (4) @(posedge clk);
+    expect_counters();
+    end_test();
+  endtask
+
   task automatic test_status();
     start_test("status");
     wait_for_status(32'h3, 32'h0);
@@ -556,6 +587,12 @@ module ahb_registers_tb;
     int          waits;
     start_test("read_in_compute_reset");
     count_for(200);
+
+    // the holding register keeps BUSY 1 from the last snapshot, and the
+    // reads in reset must still return zero
+    busy_level = 1'b1;
+    repeat (4) @(posedge clk);
+    expect_active(32'h0000_0300, 1'b1);
     compute_reset_begin();
     wait_for_status(32'h1, 32'h1);
     for (int index = 0; index < 5; index++) begin
@@ -569,6 +606,10 @@ module ahb_registers_tb;
     wait_for_status(32'h3, 32'h0);
     expect_counters();
     check(model_tokens == 0, "counters kept their values through the compute reset");
+    expect_active(32'h0000_0300, 1'b1);
+    busy_level = 1'b0;
+    repeat (4) @(posedge clk);
+    expect_active(32'h0000_0300, 1'b0);
     end_test();
   endtask
 
@@ -609,6 +650,18 @@ module ahb_registers_tb;
       wait_for_config(config_of(32'h0000_0300));
     end
     end_test();
+  endtask
+
+  // read whose address phase is the first hclk cycle after a fabric reset
+  task automatic first_cycle_read(input logic [11:0] address, output logic [31:0] data, output int waits);
+    fabric_reset_begin();
+    #(drive_delay());
+    hrst = 1'b0;
+    drive_address(HTRANS_NONSEQ, 1'b1, 1'b0, address);
+    @(posedge hclk);
+    #(drive_delay());
+    drive_idle();
+    finish_data_phase(data, waits);
   endtask
 
   task automatic test_first_cycle();
@@ -656,6 +709,16 @@ module ahb_registers_tb;
     check(data == model_tokens, $sformatf("first read of TOKENS gave %08h, expected %08h",
                                           data, model_tokens));
     check(config_in_use() == config_of(32'h0000_1101), "fabric reset changed the configuration");
+
+    // STATUS and ACTIVE
+    first_cycle_read(ADDRESS_STATUS, data, waits);
+    check(data == {16'd0, REVISION, 8'd0} && waits == 0,
+          $sformatf("first read of STATUS gave %08h after %0d wait states", data, waits));
+    busy_level = 1'b1;
+    first_cycle_read(ADDRESS_ACTIVE, data, waits);
+    check(data == {1'b1, 14'd0, 1'b1, 3'd0, 5'h11, 7'd0, 1'b1},
+          $sformatf("first read of ACTIVE gave %08h with BUSY held at 1", data));
+    busy_level = 1'b0;
     end_test();
   endtask
 
@@ -796,6 +859,7 @@ module ahb_registers_tb;
     test_id_control();
     test_config_transfer();
     test_snapshot_reads();
+    test_busy_snapshot();
     test_status();
     test_reset_read_at_once();
     test_reset_during_read();

@@ -667,6 +667,18 @@ module top_smoke_tb;
         ahb_access(1'b0, 12'h018, 32'h0, value);
         $display("STALLS %0d", value);
 
+        // revision and an idle configuration snapshot
+        ahb_access(1'b0, 12'h008, 32'h0, value);
+        if (value != 32'h0000_0100) begin
+            failures++;
+            $error("STATUS %h, expected REVISION 01", value);
+        end
+        ahb_access(1'b0, 12'h020, 32'h0, value);
+        if (value != (32'h8000_0001 | (32'(BIAS & 5'h1F) << 8))) begin
+            failures++;
+            $error("ACTIVE %h with every segment complete", value);
+        end
+
         per_token = real'(segment_end[SEGMENTS-1] - segment_end[2]) / real'(2 * (SEGMENTS - 3));
         $display("FIGURE latency_cycles %0d", latency_seen);
         $display("FIGURE cycles_per_token %0.1f", per_token);

@@ -1,23 +1,18 @@
 # ----------------------------------------------------------------------
-# padauk_lora_eco.toml
-# Sign-off configuration of release 1.3, the metal-only change
+# padauk_lora_1300.toml
+# Sign-off configuration of the padauk_lora block, 1.3 GHz grade
 # ----------------------------------------------------------------------
 
-# The same locked limits as release 1.2. The design is the patched copy
-# of the sources (make eco-src), the netlist for equivalence is the
-# patched RTL's synthesis, and the layout is release 1.2's routed block
-# with the change in its metal layers.
-include = "signoff/padauk_lora.limits.toml"
-design  = "build/eco/src/design.json"
+# The one routed layout is built with the 1.3 GHz constraints, and
+# signoff/padauk_lora.toml signs the same database off at 1.2 GHz
 
-# The trial reads the patched DEF before routing (-D eco_def=...)
-[vars]
-eco_def = "build/eco/final/padauk_lora.def"
+include = "signoff/padauk_lora_1300.limits.toml"
+design  = "designs/padauk_lora_1300.json"
 
 [files]
-synth = "build/eco/synth/padauk_lora.v"
-def   = "$eco_def"
-gds   = "build/eco/final/padauk_lora.gds"
+synth = "build/synth/padauk_lora.v"
+def   = "build/final/padauk_lora.def"
+gds   = "build/final/padauk_lora.gds"
 
 # ----------------------------------------------------------------------
 # Margins
@@ -35,11 +30,11 @@ min    = 0.010
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/grade_1300.sdc", "constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["constraints/grade_1300.sdc", "constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------
 # Port budgets beyond the specification's
@@ -56,27 +51,27 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.333]
-output_ns = [0.0, 0.333]
+input_ns  = [0.0, 0.308]
+output_ns = [0.0, 0.308]
 
 # functional ports keep their functional budgets while the chains shift
 [[timing.port]]
 name      = ["base_*", "res_*"]
 modes     = ["shift"]
-input_ns  = [0.0, 0.540]
-output_ns = [0.0, 0.540]
+input_ns  = [0.0, 0.499]
+output_ns = [0.0, 0.499]
 
 [[timing.port]]
 name      = ["wt_*"]
 modes     = ["shift"]
-input_ns  = [0.0, 0.375]
-output_ns = [0.0, 0.375]
+input_ns  = [0.0, 0.347]
+output_ns = [0.0, 0.347]
 
 [[timing.port]]
 name      = ["act_*"]
 modes     = ["shift"]
-input_ns  = [0.0, 0.333]
-output_ns = [0.0, 0.333]
+input_ns  = [0.0, 0.308]
+output_ns = [0.0, 0.308]
 
 [[timing.port]]
 name      = ["ahb_*", "hresetn"]
@@ -142,9 +137,8 @@ reason = "the configuration holding register is loaded only while both handshake
 
 [[crossing]]
 scheme = "qualified"
-from   = ["registers.token_hold*", "registers.segment_hold*", "registers.stall_hold*", "registers.error_hold*", "registers.active_hold*",
-          "spare_33_flop_1"]
-reason = "the snapshot holding registers, and the spare flop that holds BUSY, are loaded before the acknowledge and read on the synchronized acknowledge"
+from   = ["registers.token_hold*", "registers.segment_hold*", "registers.stall_hold*", "registers.error_hold*", "registers.active_hold*"]
+reason = "the snapshot holding registers are loaded before the acknowledge and read on the synchronized acknowledge"
 
 # ----------------------------------------------------------------------
 # Structure
@@ -182,123 +176,98 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ----------------------------------------------------------------------
-# Frozen layout of release 1.2
-# ----------------------------------------------------------------------
-
-# Only spare cells change function, and only the changed nets are routed
-[frozen]
-start  = "build/final/padauk_lora.def"
-keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.3 is a metal-only change on the spare cells of release 1.2's routed block, whose LEF and SDC the top level keeps"
-
-# ----------------------------------------------------------------------
-# Targets of the change
-# ----------------------------------------------------------------------
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 56
-
-# ----------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------
 
-# Each of the project's own checks beside the command, as run on the
-# changed layout (the Makefile's eco- targets), is seen to fail once on a
-# damaged input. The build steps damage the copy's built files by
-# relative paths, and needs lists what each command reads, for copies of
-# a build past 3 GB.
+# Each of the project's own checks beside the command (tools/checks.mk and
+# the Makefile) is seen to fail once on a damaged input. The build steps
+# damage the copy's built files by relative paths, and needs lists what
+# each command reads, for copies of a build past 3 GB.
 
 # stage-slack: ten times the capacitance on the nets into the stage-8
 # registers in the SPEF
 [[fault]]
 name    = "stage_slowed"
-build   = "python3 tests/faults/slow_stage_spef.py build/eco/final/padauk_lora.spef"
-command = "make eco-stage-slack"
+build   = "python3 tests/faults/slow_stage_spef.py build/final/padauk_lora.spef"
+command = "make stage-slack-1300"
 says    = "above the worst stage 8 (limit 65 ps)"
-needs   = ["build/eco/final/padauk_lora.def", "build/eco/final/padauk_lora.spef"]
+needs   = ["build/final/padauk_lora.def", "build/final/padauk_lora.spef", "build/constraints/func_1300.sdc"]
 
 # utilization: every SDFHx1 of the routed DEF upsized to SDFHx4
 [[fault]]
 name    = "flops_upsized"
-build   = "python3 tests/faults/upsize_scan_flops.py build/eco/final/padauk_lora.def"
-command = "make eco-utilization"
+build   = "python3 tests/faults/upsize_scan_flops.py build/final/padauk_lora.def"
+command = "make utilization"
 says    = "lies outside 52 +/- 1%"
-needs   = ["build/eco/final/padauk_lora.def"]
+needs   = ["build/final/padauk_lora.def"]
 
 # slvt-share: SLVT twins for the RVT inverters, buffers and two-input
 # gates of the routed DEF
 [[fault]]
 name    = "slvt_swapped"
-build   = "python3 tests/faults/swap_slvt.py build/eco/final/padauk_lora.def"
-command = "make eco-slvt-share"
+build   = "python3 tests/faults/swap_slvt.py build/final/padauk_lora.def"
+command = "make slvt-share"
 says    = "slvt_share: FAIL SLVT share"
-needs   = ["build/eco/final/padauk_lora.def"]
+needs   = ["build/final/padauk_lora.def"]
 
 # scan-shift: the scan input of the 501st flop of chain 3 tied to 0 in the
 # routed netlist
 [[fault]]
 name    = "scan_link_cut"
-build   = "python3 tests/faults/cut_scan_link.py build/eco/final/padauk_lora.v build/eco/place/scan_chains.txt"
-command = "make eco-scan-shift"
+build   = "python3 tests/faults/cut_scan_link.py build/final/padauk_lora.v build/place/scan_chains.txt"
+command = "make scan-shift CHECK_NETLIST=build/final/padauk_lora.v"
 says    = "scan_shift: chain 3 after"
-needs   = ["build/eco/final/padauk_lora.v", "build/eco/place/scan_chains.txt"]
+needs   = ["build/final/padauk_lora.v", "build/place/scan_chains.txt", "build/checks/cells/*.v"]
 
 # reset-check: the stage-9 chunk sum of the FP32 adder without its reset
-# in the RTL, which the patched copy takes over
+# in the RTL
 [[fault]]
 name    = "reset_removed"
 patch   = "tests/faults/reset_removed.patch"
-command = "make eco-reset-check"
+command = "make reset-check"
 says    = "fp32_adder.sum_9 is ffffffff after reset"
-needs   = []
+needs   = ["build/checks/cells/*.v"]
 
-# floorplan-check: the east activation bank of the routed DEF mirrored
+# floorplan-check: the east activation bank of the placed DEF mirrored
 # from N to FN, its pins turned away from the channel
 [[fault]]
 name    = "macro_mirrored"
-build   = "python3 tests/faults/mirror_macro.py build/eco/final/padauk_lora.def"
-command = "make eco-floorplan-check"
+build   = "python3 tests/faults/mirror_macro.py build/place/padauk_lora.place.def"
+command = "make floorplan-check"
 says    = "activations.banks[1].ring.u_macro (pins east) do not face each other"
-needs   = ["build/eco/final/padauk_lora.def", "build/eco/place/scan_chains.txt", "build/eco/place/5_4_eco_spares.txt"]
+needs   = ["build/place/padauk_lora.place.def", "build/place/scan_chains.txt"]
 
-# floorplan-check: base_data[0] and res_data[0] of the routed DEF change
+# floorplan-check: the spare cluster farthest from the others deleted
+# from the placed DEF, its two flops taken off their scan chains
+[[fault]]
+name    = "spare_cluster_dropped"
+build   = "python3 tests/faults/drop_spare_cluster.py build/place/padauk_lora.place.def build/place/scan_chains.txt"
+command = "make floorplan-check"
+says    = "FAIL  spare reach"
+needs   = ["build/place/padauk_lora.place.def", "build/place/scan_chains.txt"]
+
+# floorplan-check: base_data[0] and res_data[0] of the placed DEF change
 # places, so the lowest pair of lane 0 stands in reverse order
 [[fault]]
 name    = "west_pins_swapped"
-build   = "python3 tests/faults/swap_west_pins.py build/eco/final/padauk_lora.def"
-command = "make eco-floorplan-check"
+build   = "python3 tests/faults/swap_west_pins.py build/place/padauk_lora.place.def"
+command = "make floorplan-check"
 says    = "data pin 0 from the south is res_data[0], not base_data[0]"
-needs   = ["build/eco/final/padauk_lora.def", "build/eco/place/scan_chains.txt", "build/eco/place/5_4_eco_spares.txt"]
+needs   = ["build/place/padauk_lora.place.def", "build/place/scan_chains.txt"]
 
-# floorplan-check: the BUSY flop left off the list of spares that the
-# change uses, so its D pin is judged as that of a free spare
+# lef-compare: res_valid of the views' LEF moved by one M4 track along
+# the west edge
 [[fault]]
-name    = "used_spare_unlisted"
-build   = "sed -i '/^spare_33_flop_1$/d' build/eco/place/5_4_eco_spares.txt"
-command = "make eco-floorplan-check"
-says    = "spare_33_flop_1/D is on eco_busy_next, not on the cluster's tie low"
-needs   = ["build/eco/final/padauk_lora.def", "build/eco/place/scan_chains.txt", "build/eco/place/5_4_eco_spares.txt"]
+name    = "lef_pin_moved"
+build   = "python3 tests/faults/move_lef_pin.py build/views/padauk_lora.lef build/views/padauk_lora.lef"
+command = "make lef-compare"
+says    = "moved        res_valid"
+needs   = ["build/views/padauk_lora.lef"]
 
 # engine-window: run 20's port slacks with base_valid 4 ps short of setup
-# at SS, which leave the engine's clock no lateness
+# at SS, which leave the engine's clock no lateness. The command writes
+# run 20's slacks itself where the fault has not, since the sign-off run
+# that it would read is still in progress.
 [[fault]]
 name    = "engine_window_empty"
 build   = "python3 tests/faults/late_engine_window.py build/signoff-window-fault"
