@@ -116,3 +116,30 @@ views-check:
 	@grep -q '^PASS every view' $(VIEWS_CHECK_REPORT) \
 	  || { echo "FAIL views-check: no verdict in $(VIEWS_CHECK_REPORT)"; tail -n 20 $(CHECK_DIR)/views/check.log; exit 1; }
 	cat $(VIEWS_CHECK_REPORT)
+
+# ----------------------------------------------------------------------
+# Failing setup paths by group
+# ----------------------------------------------------------------------
+
+# A saved stage's database under one grade's constraints, with
+# parasitics estimated from placement or global routes
+GROUPS_DESIGN     ?= build/place/3_place.odb
+GROUPS_SDC        ?= build/constraints/func_1300.sdc
+GROUPS_PROPAGATED ?= 0
+GROUPS_PARASITICS ?= placement
+GROUPS_BELOW      ?= 0.0
+GROUPS_REPORT     ?= build/reports/path_groups.rpt
+
+.PHONY: path-groups
+path-groups:
+	mkdir -p $(CHECK_DIR) $(dir $(GROUPS_REPORT))
+	PLATFORM_DIR='$(PLATFORM_DIR)' \
+	GROUPS_DESIGN='$(GROUPS_DESIGN)' \
+	GROUPS_SDC='$(GROUPS_SDC)' \
+	GROUPS_PROPAGATED='$(GROUPS_PROPAGATED)' \
+	GROUPS_PARASITICS='$(GROUPS_PARASITICS)' \
+	GROUPS_BELOW='$(GROUPS_BELOW)' \
+	GROUPS_MACROS='$(DESIGN_MACROS)' \
+	GROUPS_REPORT='$(GROUPS_REPORT)' \
+	laypnr -threads $(CHECK_THREADS) -exit scripts/path_groups.tcl > $(CHECK_DIR)/path_groups.log 2>&1 \
+	  || { grep -v 'STA-1212' $(CHECK_DIR)/path_groups.log | tail -n 30; exit 1; }

@@ -21,8 +21,8 @@ PLACE_SOURCES   = flow/config.mk flow/layer_rc.tcl flow/floorplan.tcl flow/scan_
                   flow/pdn.tcl flow/spares.tcl flow/pins.tcl flow/west_pins.txt \
                   flow/port_weights.tcl flow/scan_stitch.tcl flow/global_place_report.tcl \
                   flow/place_check.tcl
-CTS_SOURCES     = flow/cts.tcl flow/post_cts.tcl flow/clock_report.tcl
-GRT_SOURCES     = flow/global_route.tcl flow/clock_report.tcl
+CTS_SOURCES     = flow/cts.tcl flow/post_cts.tcl flow/clock_report.tcl flow/utilization_gate.tcl
+GRT_SOURCES     = flow/global_route.tcl flow/clock_report.tcl flow/utilization_gate.tcl
 ROUTE_SOURCES   = flow/fill.tcl flow/detail_route.tcl
 FINAL_SOURCES   = flow/final_report.tcl flow/clock_report.tcl
 
@@ -36,6 +36,11 @@ STAMP_final     = $(FINAL_SOURCES)
 STAMP_views     = flow/views.tcl
 
 LAYOUT_DEF      = $(LAYOUT_DIR)/$(LAYOUT_TOP).place.def
+
+# The platform sets its own list of barred cells, so the list is given
+# whole, with DFFHQx4 added, which has no scan twin, and SLVT, which
+# only the threshold swap after the tree may place
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 
 # The stock flow runs every stage in laypnr. Synthesis is done already,
 # so the netlist and constraints stand in for its first results, and
@@ -51,16 +56,13 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
   SDC_FILE=$(abspath $(LAYOUT_SDC)) \
   OPENROAD_EXE=$(LAYPNR) \
-  NUM_CORES=$(LAYOUT_THREADS)
-
-# From the clock tree on, laypnr repairs SS and FF together. The
-# platform sets its own list of barred cells, so the list is given here
-# whole, with DFFHQx4 added, which has no scan twin.
-LAYOUT_CORNERS  = slow fast
-LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-LAYOUT_LATE = $(LAYOUT_FLOW) \
-  CORNERS="$(LAYOUT_CORNERS)" \
+  NUM_CORES=$(LAYOUT_THREADS) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+# From the clock tree on, laypnr repairs SS and FF together
+LAYOUT_CORNERS  = slow fast
+LAYOUT_LATE = $(LAYOUT_FLOW) \
+  CORNERS="$(LAYOUT_CORNERS)"
 
 # ======================================================================
 # Stages
@@ -218,13 +220,17 @@ do-final:
 # libraries alone, since with both loaded the fast model takes the slow
 # clock-to-output. The kit's extraction has one RC corner, so both
 # corners' parasitics are copies of the one SPEF.
-VIEWS_MODES  = func shift
-STAMP_views += $(VIEWS_MODES:%=constraints/%.sdc)
+# VIEWS_MODES names the constraint files of VIEWS_SDC_DIR that are
+# written again, and VIEWS_LIBERTY_MODE the one that the timing models
+# are written under
+VIEWS_MODES        ?= func shift
+VIEWS_SDC_DIR      ?= constraints
+VIEWS_LIBERTY_MODE ?= $(firstword $(VIEWS_MODES))
+STAMP_views        += $(VIEWS_MODES:%=$(VIEWS_SDC_DIR)/%.sdc)
 
 VIEWS_FLOW = $(LAYOUT_FLOW) \
-  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
-  VIEWS_SDC=$(abspath $(VIEWS_DIR))/$(LAYOUT_TOP)_func.sdc \
+  VIEWS_SDC=$(abspath $(VIEWS_DIR))/$(LAYOUT_TOP)_$(VIEWS_LIBERTY_MODE).sdc \
   RUN_SCRIPT=$(abspath flow/views.tcl)
 
 define VIEWS_RECIPE
@@ -233,7 +239,7 @@ define VIEWS_RECIPE
 	for mode in $(VIEWS_MODES); do \
 	  rm -f $(LAYOUT_DIR)/7_views_$$mode.sdc; \
 	  $(VIEWS_FLOW) CORNERS="$(LAYOUT_CORNERS)" VIEWS_MODE=$$mode \
-	    VIEWS_MODE_SDC=$(abspath constraints/$$mode.sdc) RUN_LOG_NAME_STEM=7_views_$$mode run || exit 1; \
+	    VIEWS_MODE_SDC=$(abspath $(VIEWS_SDC_DIR))/$$mode.sdc RUN_LOG_NAME_STEM=7_views_$$mode run || exit 1; \
 	  grep -v '^set_driving_cell' $(LAYOUT_DIR)/7_views_$$mode.sdc > $(VIEWS_DIR)/$(LAYOUT_TOP)_$$mode.sdc || exit 1; \
 	done
 	for corner in $(LAYOUT_CORNERS); do \

@@ -42,9 +42,10 @@ unit: $(UNIT_CELLS)
 # Two-column build of the top-level testbench
 # ----------------------------------------------------------------------
 
-# BENCH_DESIGN names the design file whose bench is built: release
-# 1.3's patched copy (build/eco/src/design.json) or design.json
+# BENCH_DESIGN names the design file whose bench is built, and
+# BENCH_PERIOD the compute period (ns) that each run is given
 BENCH_DESIGN   ?= design.json
+BENCH_PERIOD   ?= 0.8333
 BENCH_RUNS      = $(shell python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' | tr ' ' ',')
 BENCH_FILES     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
 BENCH_INC       = $(shell python3 -c 'import json; print(" ".join("-I" + p for p in json.load(open("$(BENCH_DESIGN)"))["bench"]["inc"]))')
@@ -52,7 +53,8 @@ BENCH_TOP       = $(shell python3 -c 'import json; print(json.load(open("$(BENCH
 BENCH_SOURCES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
 TWO_COLUMN_DIR ?= build/bench-two-columns
 
-# Runs known to fail in this build, each with its reason
+# Runs known to fail in this build, each with its reason, in a file that
+# may be absent when none is known
 TWO_COLUMN_MISSES ?= tests/two_column_misses.txt
 
 # The sign-off bench may not override parameters, so the two-column build
@@ -68,8 +70,8 @@ bench-two-columns:
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(TWO_COLUMN_DIR)/$$run.log; \
-	  listed=$$(grep -v '^\#' $(TWO_COLUMN_MISSES) | awk -v run="$$run" '$$1 == run' | wc -l); \
-	  $(TWO_COLUMN_DIR)/obj/bench $$(echo $$run | tr ',' ' ') +columns=2 +period_ns=0.8333 > $$log 2>&1; \
+	  listed=$$(cat $(wildcard $(TWO_COLUMN_MISSES)) /dev/null | grep -v '^\#' | awk -v run="$$run" '$$1 == run' | wc -l); \
+	  $(TWO_COLUMN_DIR)/obj/bench $$(echo $$run | tr ',' ' ') +columns=2 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
 	    if [ $$listed -ne 0 ]; then \
 	      echo "FAIL  $$run (two columns) passes but is listed in $(TWO_COLUMN_MISSES)"; failed=1; \

@@ -12,6 +12,9 @@ SYNTH_VT      ?= LVT RVT
 SYNTH_DIR     := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/padauk_lora.v
 
+# Constraints that set the clock, by default those of 1.2 GHz
+SYNTH_SDC     ?= constraints/func.sdc
+
 DESIGN_TOP    := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 DESIGN_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 DESIGN_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
@@ -33,7 +36,7 @@ $(SYNTH_NETLIST): build/stamps/synth.md5
 	SYNTH_COLUMNS='$(COLUMNS)' \
 	SYNTH_VT='$(SYNTH_VT)' \
 	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
-	SYNTH_SDC=constraints/func.sdc \
+	SYNTH_SDC='$(SYNTH_SDC)' \
 	SYNTH_THREADS='$(SYNTH_THREADS)' \
 	SYNTH_STAGES=$(SYNTH_DIR)/stages \
 	SYNTH_REPORTS=$(SYNTH_DIR) \
