@@ -164,7 +164,7 @@ HANDOFF_RUN ?= unrecorded
 HANDOFF_INSERTION ?= slow 293.3 fast 187.6
 
 # Pins and outline of release 1.3's LEF
-HANDOFF_PINS ?= doc/views/padauk_lora_1.3_pins.txt
+HANDOFF_PINS ?= flow/release_1.3_pins.txt
 
 .PHONY: lef-compare handoff
 lef-compare:

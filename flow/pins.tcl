@@ -152,3 +152,37 @@ foreach name [signal_ports *] {
     utl::error FLW 911 "Port $name has no edge in the pin plan."
   }
 }
+
+# ======================================================================
+# Release 1.3 pins
+# ======================================================================
+
+# The top level keeps release 1.3's LEF, so every other signal pin is
+# fixed where that LEF has it, and the pin placer is left nothing to
+# place. The west pins above already stand there.
+set release_table [file join [file dirname [info script]] release_1.3_pins.txt]
+set release_pins  {}
+set handle        [open $release_table]
+set name          ""
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^PIN (\S+) .* USE SIGNAL } $line -> pin]} {
+    set name $pin
+  } elseif {$name ne "" && [regexp {^\s+RECT (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> layer_name x0 y0 x1 y1]} {
+    if {[lsearch -exact $west_pins $name] < 0} {
+      place_pin -pin_name $name -layer $layer_name \
+        -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    }
+    lappend release_pins $name
+    set name ""
+  } elseif {[regexp {^PIN } $line]} {
+    set name ""
+  }
+}
+close $handle
+
+set ports [signal_ports *]
+if {[lsort $ports] ne [lsort -unique $release_pins] || [llength $release_pins] != [llength $ports]} {
+  utl::error FLW 916 "[file tail $release_table] does not list each of the [llength $ports] signal ports once."
+}
+puts [format "Pins  %d fixed from %s" [expr {[llength $release_pins] - [llength $west_pins]}] [file tail $release_table]]

@@ -233,6 +233,9 @@ report_stage_slack 4_1_cts_unrepaired
 
 repair_timing_helper
 
+# Paths still short of the margin, SLVT by path
+source [file join [file dirname [info script]] slvt_swap.tcl]
+
 utilization_gate 4_cts
 
 set_placement_padding -global \
