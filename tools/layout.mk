@@ -17,11 +17,11 @@ LAYOUT_PLATFORM = $(FLOW_HOME)/platforms/asap7
 FINAL_DIR      ?= $(LAYOUT_DIR:%/place=%)/final
 VIEWS_DIR      ?= $(LAYOUT_DIR:%/place=%)/views
 
-PLACE_SOURCES   = flow/config.mk flow/layer_rc.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+PLACE_SOURCES   = flow/config.mk flow/layer_rc.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/release_1.3_pins.txt \
                   flow/pdn.tcl flow/spares.tcl flow/pins.tcl flow/west_pins.txt \
                   flow/port_weights.tcl flow/scan_stitch.tcl flow/global_place_report.tcl \
                   flow/place_check.tcl
-CTS_SOURCES     = flow/cts.tcl flow/post_cts.tcl flow/clock_report.tcl flow/utilization_gate.tcl
+CTS_SOURCES     = flow/cts.tcl flow/post_cts.tcl flow/clock_report.tcl flow/utilization_gate.tcl flow/slvt_swap.tcl
 GRT_SOURCES     = flow/global_route.tcl flow/clock_report.tcl flow/utilization_gate.tcl
 ROUTE_SOURCES   = flow/fill.tcl flow/detail_route.tcl
 FINAL_SOURCES   = flow/final_report.tcl flow/clock_report.tcl
@@ -277,3 +277,22 @@ $(FINAL_DIR)/$(LAYOUT_TOP).png: $(FINAL_DIR)/$(LAYOUT_TOP).def flow/route_pictur
 	LAYOUT_DEF=$< LAYOUT_PNG=$@ PLATFORM_DIR=$(LAYOUT_PLATFORM) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/route_picture.tcl \
 	  > $(LAYOUT_DIR)/logs/route_picture.log 2>&1
+
+# ======================================================================
+# Threshold swap trial
+# ======================================================================
+
+# The swap stage alone on a copy of the tree stage's database in
+# SLVT_TRIAL_DIR, at a target given as SLVT_TARGET, with nothing
+# written back
+SLVT_TRIAL_DIR ?= $(abspath $(or $(realpath build),build))-scratch/slvt
+
+.PHONY: slvt-trial
+slvt-trial: $(LAYOUT_DIR)/4_cts.odb
+	rm -rf $(SLVT_TRIAL_DIR)
+	mkdir -p $(SLVT_TRIAL_DIR)
+	cp $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.sdc $(SLVT_TRIAL_DIR)/
+	$(LAYOUT_LATE) LAYOUT_DIR=$(SLVT_TRIAL_DIR) WORK_HOME=$(SLVT_TRIAL_DIR) RESULTS_DIR=$(SLVT_TRIAL_DIR) \
+	  LOG_DIR=$(SLVT_TRIAL_DIR)/logs REPORTS_DIR=$(SLVT_TRIAL_DIR)/reports OBJECTS_DIR=$(SLVT_TRIAL_DIR)/objects \
+	  RUN_SCRIPT=$(abspath tests/slvt_trial.tcl) RUN_LOG_NAME_STEM=4_slvt_trial run
+	cat $(SLVT_TRIAL_DIR)/reports/4_slvt_swap.rpt
