@@ -22,8 +22,10 @@ set block [ord::get_db_block]
 # ======================================================================
 
 # Colour and instance names of each group. Cells of no group (repair,
-# hold and clock buffers) are drawn grey.
+# hold and clock buffers) are drawn grey. SLVT cells are told by their
+# master, whatever their module.
 set groups {
+  slvt    #ff2020 {}
   spares  #ffffff {spare_*}
   west    #ffa040 {base.* columns*.adder.* partials.* reset_sync*}
   columns #6f8fff {columns*.dot.*}
@@ -47,8 +49,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set name  [string map {\\ {}} [$inst getName]]
-  set found ""
-  foreach {group colour patterns} $groups {
+  set found [expr {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]] ? "slvt" : ""}]
+  foreach {group colour patterns} [expr {$found eq "" ? $groups : {}}] {
     foreach pattern $patterns {
       if {[string match $pattern $name]} {
         set found $group
@@ -92,6 +94,7 @@ foreach net {Signal Clock Reset Scan Analog} {
 set layers {}
 foreach {group colour patterns} $groups {
   if {![dict exists $members $group]} {
+    puts [format "Group  %-8s %s  %6d cells" $group $colour 0]
     continue
   }
   foreach inst [dict get $members $group] {

@@ -244,6 +244,17 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+proc pin_y {bterm} {
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] in {PLACED FIXED LOCKED FIRM}} {
+      foreach box [$bpin getBoxes] {
+        return [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  return ""
+}
+
 proc free_track {y} {
   upvar 1 taken taken track_origin origin track_step step die die
   set base [expr {$origin + round(double($y - $origin) / $step) * $step}]
@@ -291,14 +302,20 @@ dict for {chain order} $chains {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
 
-  # Pins beside the ends of their chain on the east edge, and the
-  # buffer just inside the core beside its pin
-  set first_y [free_track [lindex [dict get $flops [lindex $order 0]] 1]]
-  set last_y  [free_track [lindex [dict get $flops [lindex $order end]] 1]]
-  place_pin -pin_name "scan_in\[$chain\]" -layer M4 -force_to_die_boundary \
-    -location [list [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns $first_y]]
-  place_pin -pin_name "scan_out\[$chain\]" -layer M4 -force_to_die_boundary \
-    -location [list [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns $last_y]]
+  # Pins beside the ends of their chain on the east edge, unless the
+  # pin table has fixed them already, and the buffer just inside the
+  # core beside its pin
+  if {[pin_y $scan_in] eq ""} {
+    set first_y [free_track [lindex [dict get $flops [lindex $order 0]] 1]]
+    place_pin -pin_name "scan_in\[$chain\]" -layer M4 -force_to_die_boundary \
+      -location [list [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns $first_y]]
+  }
+  if {[pin_y $scan_out] eq ""} {
+    set last_y [free_track [lindex [dict get $flops [lindex $order end]] 1]]
+    place_pin -pin_name "scan_out\[$chain\]" -layer M4 -force_to_die_boundary \
+      -location [list [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns $last_y]]
+  }
+  set last_y [pin_y $scan_out]
   $buffer setLocation [expr {[$core xMax] - 2 * [$buffer_master getWidth]}] $last_y
   $buffer setPlacementStatus PLACED
 }

@@ -51,7 +51,7 @@ module ahb_registers (
 
   localparam logic [31:0] ID_VALUE         = 32'h504C_5241;
 
-  // STATUS[15:8], the metal revision: 0x00 in releases 1.0 to 1.2
+  // STATUS[15:8], the register map revision: 0x00 in releases 1.0 to 1.2
   localparam logic [7:0]  REVISION         = 8'h01;
 
   function automatic logic is_snapshot(input logic [9:0] address);

@@ -134,7 +134,7 @@ reason = "the configuration holding register is loaded only while both handshake
 
 [[crossing]]
 scheme = "qualified"
-from   = ["registers.token_hold*", "registers.segment_hold*", "registers.stall_hold*", "registers.error_hold*", "registers.active_hold*"]
+from   = ["registers.token_hold*", "registers.segment_hold*", "registers.stall_hold*", "registers.error_hold*", "registers.active_hold*", "registers.busy_hold*"]
 reason = "the snapshot holding registers are loaded before the acknowledge and read on the synchronized acknowledge"
 
 # ----------------------------------------------------------------------
