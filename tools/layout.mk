@@ -130,12 +130,18 @@ $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_1_grt.odb build/stamps/route.md5
 # a few ends stays a few cells (on the damaged copy of eco-test, 6 cells
 # and 35 nets against 1,168 cells and 2,803 nets without it).
 ECO_TCL         ?=
+#
+# Sign-off read the activation ports' hold at FF 2.8 ps worse than this
+# stage's session with both corners loaded (run 32), so the stage
+# repairs hold to 15 ps, against 12 ps at the tree and global route.
 ECO_REPAIR_ARGS ?= -hold_missed_only
+ECO_HOLD_MARGIN ?= 15
 STAMP_eco        = flow/eco.tcl flow/clock_report.tcl $(ECO_TCL) ECO_TCL=$(ECO_TCL) \
-                   ECO_REPAIR_ARGS=$(ECO_REPAIR_ARGS)
+                   ECO_REPAIR_ARGS=$(ECO_REPAIR_ARGS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 ECO_FLOW   = $(LAYOUT_LATE) \
   ECO_TCL=$(if $(ECO_TCL),$(abspath $(ECO_TCL))) \
   ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" \
+  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
   RUN_SCRIPT=$(abspath flow/eco.tcl) \
   RUN_LOG_NAME_STEM=5_4_eco
 
