@@ -20,10 +20,12 @@ plan of release 1.1, the saturation count made as an ECO on the routed
 block of release 1.0 (commit ``5916162``), DR-26 to DR-31 those found
 in the plan of release 1.2, the new layout with the west pin plan, spare
 cells and margins, and DR-32 to DR-37 those found in the plan of release
-1.3, the metal-only change that adds BUSY and REVISION on the spares. A case is serious where it gives a wrong
-result, a stall or a missed target, and lesser otherwise. A row is closed
-when the test or run named in it has passed on the design as it stands,
-and the status names that run.
+1.3, the metal-only change that adds BUSY and REVISION on the spares.
+DR-38 onward are the findings in the plan of release 1.4, the layout of
+release 1.3's function at 1.3 GHz on the same outline. A case is serious
+where it gives a wrong result, a stall or a missed target, and lesser
+otherwise. A row is closed when the test or run named in it has passed on
+the design as it stands, and the status names that run.
 
 2 Findings
 ==========
@@ -424,4 +426,87 @@ The findings are listed in the following table.
        BUSY has its own definition. STALLS is unchanged.
      - bench check of STALLS by the stated rule
      - closed, run 25
-
+   * - DR-38
+     - A swap to SLVT also speeds the short paths through the cell and
+       takes about 1 ps of hold at FF for every 2 ps that it gains at SS.
+       A swap stage bounded by setup alone can take ends below the hold
+       goal of 10 ps.
+     - serious
+     - Each swap is bounded by the hold after it and taken back where the
+       hold slack at its output falls under 20 ps at SS or FF. The fan-out
+       cone of ``base_valid`` is left out (specification, section 10.6).
+     - hold in ``func`` and ``shift`` after the swap stage, and sign-off
+       hold at both grades (run 33)
+     - closed, run 33
+   * - DR-39
+     - Release 1.2's layout is at 52.98% of a 45,723 um2 core, about 9 um2
+       below the bar of 53%. A repair that aims at a shorter effective
+       period at 1.3 GHz spends more area and can pass the bar.
+     - serious
+     - The repair margin is set from the effective period (16 ps, 753 ps
+       as in release 1.2), the flow stops when utilization passes 53%
+       after the tree and global-route repairs, and utilization is
+       reported on each saved stage and on the routed block
+       (specification, sections 9.1 and 10.4).
+     - utilization of each saved stage and of the routed block (run
+       33)
+     - closed, run 33
+   * - DR-40
+     - With the budgets rounded up, ``base_valid`` is left about +13.3 ps
+       at SS at 1.3 GHz. Clock scheduling buys little, because an earlier
+       capture clock costs about 2 ps of SS setup for each ps of FF hold
+       on this tree (DR-26).
+     - serious
+     - The path is treated at its cause. Run 29 found two RVT ``BUFx2``
+       hold buffers on it (69 ps at SS), which FF hold needs with a
+       minimum input delay of 0 and a capture clock 48 ps ahead of the
+       reference register at SS. Its setup and hold are recorded at both
+       grades (specification, sections 10.2 and 14.2).
+     - port group of the first placed run (run 28), engine window at both
+       grades (``make engine-window-1300``, ``make engine-window-1200``)
+     - closed, run 33
+   * - DR-41
+     - The scaled budgets assume that the neighbours are closed at the
+       same grade and keep their share of the cycle, which the
+       requirements do not state. Neighbours that keep the 1.2 GHz
+       budgets leave the block 41 ps less on the base and result ports.
+     - serious
+     - The assumption is stated in the specification (section 10.2), and
+       the integration notes give the port slacks at 1.3 GHz against the
+       absolute 1.2 GHz budgets as well (integration, section 5.1).
+     - port slacks of the 1.3 GHz sign-off read against both budgets
+     - closed, run 33
+   * - DR-42
+     - BUSY as a register in the RTL adds 2 to 3 um2 against the headroom
+       of DR-39.
+     - lesser
+     - The utilization stop after the tree and global-route repairs.
+     - utilization of each saved stage and of the routed block
+     - closed, run 33
+   * - DR-43
+     - The SLVT reserve cannot serve a metal-only change, because a change
+       of threshold alters the implant layers.
+     - lesser
+     - The swap stage stops at 20% of the cells, and the other 5% of the
+       25% allowance is kept for a later release that changes the base
+       layers. Metal-only changes use the RVT spares (specification,
+       section 10.6).
+     - SLVT share on the routed block (``make slvt-share``)
+     - closed, run 33
+   * - DR-44
+     - The path from the base column to the weight-bank address cannot
+       take a register without a cycle of latency, and the latency of 13
+       cycles is fixed at the interface and kept at both grades.
+     - lesser
+     - The path closes by placement and sizing.
+     - sign-off setup at 1.3 GHz on the path (run 33)
+     - closed, run 33
+   * - DR-45
+     - The testbench is locked, and the gate-level runs at 1.3 GHz need
+       its clock at the 1.3 GHz period.
+     - lesser
+     - The testbench takes the compute period as ``+period_ns``, so the
+       gate-level runs at 1.3 GHz pass 0.7692 ns with the locked
+       testbench unchanged.
+     - gate-level simulation of the 1.3 GHz sign-off (run 33)
+     - closed, run 33

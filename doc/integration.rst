@@ -19,45 +19,66 @@ result edge (west in the block's own frame) faces its engine. It is never
 rotated, because the layer directions of its pins and grid would no longer
 match the top level.
 
+Release 1.4 is a new layout of release 1.3's function, closed at a
+compute clock of 1.3 GHz on release 1.3's outline with the same pins and
+pin order (section 2.3). The same routed database is signed off at 1.3 GHz
+and at 1.2 GHz, so one GDS serves both speed grades. The two grades are
+told apart by part number, not by a register, and software that needs the
+grade must take it from the part number. REVISION reads 0x01 on both,
+because it gives the revision of the register map, which is release 1.3's.
+
 Release 1.3 is release 1.2's routed block with BUSY (ACTIVE[16]) and
 REVISION (STATUS[15:8]) added in the metal layers alone, on spare cells
 (section 2.2). Release 1.2 is a new layout of release 1.1's function on
 the same outline, with the west pins spread along the edge, spare cells
-and a hold margin in sign-off. It passed the whole sign-off in run 20,
-``make release`` rebuilt it from a clean checkout in run 22, and
-``make release-1.2`` signed it off again beside release 1.3's sources in
-run 23. Releases 1.0 (commit ``ae79a24``) and 1.1 (commit ``5916162``) are
-rebuilt from their own commits. Each measured figure below names the run
-that measured it, and a figure of release 1.2 holds for release 1.3 unless
-section 2.2 gives another.
+and a hold margin in sign-off. It passed the whole sign-off in run 20 and
+``make release`` rebuilt it from a clean checkout in run 22. Releases 1.0
+(commit ``ae79a24``), 1.1 (``5916162``), 1.2 (``8df8f2f``) and 1.3
+(``41b7dee``) are rebuilt from their own commits. Each measured figure
+below names the run that measured it. A figure of release 1.2 holds for
+release 1.3 unless section 2.2 gives another, and release 1.4's figures are
+given beside them.
 
 2 Hand-off views
 ================
 
-``make handoff`` writes release 1.3's views to ``build/eco/views`` and
-release 1.2's to ``build/views``, each together with ``MANIFEST.txt``, which lists each file with its checksum and the commit
-and run that built it. The top level should take only views that a
+``make handoff`` writes release 1.4's views to ``build/views`` together
+with ``MANIFEST.txt``, which lists each file with its checksum and the
+commit and run that built it. The top level should take only views that a
 manifest lists, and check their checksums. The files are listed below.
 
-==========================  ==================================================
-File                        Contents
-==========================  ==================================================
-``padauk_lora.gds``         Layout with the SRAM macros merged in
-``padauk_lora.lef``         Outline, signal pins on M4 and M5, supply pins on
-                            M9, obstructions over the whole outline on M1 to
-                            M9
-``padauk_lora_slow.lib``    Timing model at SS
-``padauk_lora_fast.lib``    Timing model at FF
-``padauk_lora.v``           Signed-off gate-level netlist
-``padauk_lora_slow.spef``   Parasitics for the SS corner
-``padauk_lora_fast.spef``   Parasitics for the FF corner (the same extraction,
-                            because the kit's rules hold one RC corner)
-``padauk_lora_func.sdc``    Constraints of the ``func`` mode
-``padauk_lora_shift.sdc``   Constraints of the ``shift`` mode
-``padauk_lora_spares.txt``  Spare cells: name, cell, location and orientation
-``stage_slack.rpt``         Worst setup slack of each column stage, 2 to 12
-``MANIFEST.txt``            File, checksum, commit and run of each view
-==========================  ==================================================
+==============================  ==================================================
+File                            Contents
+==============================  ==================================================
+``padauk_lora.gds``             Layout with the SRAM macros merged in
+``padauk_lora.lef``             Outline, signal pins on M4 and M5, supply pins on
+                                M9, obstructions over the whole outline on M1 to
+                                M9
+``padauk_lora_slow.lib``        Timing model at SS
+``padauk_lora_fast.lib``        Timing model at FF
+``padauk_lora.v``               Signed-off gate-level netlist
+``padauk_lora_slow.spef``       Parasitics for the SS corner
+``padauk_lora_fast.spef``       Parasitics for the FF corner (the same
+                                extraction, because the kit's rules hold one RC
+                                corner)
+``padauk_lora_func_1300.sdc``   Constraints of the ``func`` mode at 1.3 GHz
+``padauk_lora_shift_1300.sdc``  Constraints of the ``shift`` mode at 1.3 GHz
+``padauk_lora_func_1200.sdc``   Constraints of the ``func`` mode at 1.2 GHz
+``padauk_lora_shift_1200.sdc``  Constraints of the ``shift`` mode at 1.2 GHz
+``padauk_lora_spares.txt``      Spare cells: name, cell, location and orientation
+``stage_slack_1300.rpt``,       Worst setup slack of each column stage, 2 to 12,
+``stage_slack_1200.rpt``        at each grade
+``compare_1.3.txt``             The LEF's pins and outline compared with
+                                release 1.3's (section 2.3)
+``MANIFEST.txt``                File, checksum, commit and run of each view
+==============================  ==================================================
+
+The GDS, netlist, SPEF and Liberty views serve both grades. Each Liberty
+view is written under the 1.3 GHz ``func`` constraints. A top level that
+builds the 1.3 GHz part reads the two ``_1300`` SDC files, and one that
+builds the 1.2 GHz part the two ``_1200`` files. Within a grade the
+``func`` file times the functional paths and the ``shift`` file the scan
+shift.
 
 Timing arcs that pass through an SRAM rest on typical-only macro views
 derated by 10%, and are estimates.
@@ -101,10 +122,11 @@ View                           Release 1.3
                                ``used``
 =============================  ===========================================
 
-``make handoff`` writes the LEF and both SDC files again from the changed
-layout and compares them with release 1.2's
-(``build/eco/views/compare_1.2.txt``). The LEF holds the same lines in
-another order, and each SDC differs only in the register that its port
+At commit ``41b7dee``, ``make handoff`` wrote release 1.3's views to
+``build/eco/views`` and release 1.2's to ``build/views``. It wrote the LEF
+and both SDC files again from the changed layout and compared them with
+release 1.2's (``build/eco/views/compare_1.2.txt``). The LEF holds the
+same lines in another order, and each SDC differs only in the register that its port
 delays refer to (``base.entries[11].data[104]`` for ``data[100]``, both on
 the same clock leaf net), so the hand-off set carries release 1.2's files
 (run 24). The clock insertion delay is unchanged, 293.3 ps at SS and
@@ -119,6 +141,43 @@ Software must read REVISION (0x01) before it relies on BUSY, because a
 block of releases 1.0 to 1.2 reads ACTIVE[16] as 0. Drain a block by
 writing ENABLE = 0 and reading ACTIVE until one snapshot shows VALID 1,
 ENABLE 0 and BUSY 0 (interface, section 5.4).
+
+2.3 Release 1.4
+---------------
+
+Release 1.4 holds release 1.3's function and register map and is laid out
+anew for 1.3 GHz on release 1.3's outline, with the same pins, pin order
+and supply pins. Its cells, clock tree and timing are new. The top level
+keeps the instance's slot and LEF pins, and takes the other views again,
+as listed below.
+
+=================================  ===========================================
+View                               Release 1.4
+=================================  ===========================================
+``padauk_lora.gds``                New: take again (both grades)
+``padauk_lora.v``                  New: take again
+``padauk_lora_slow.spef``,         New: take again
+``padauk_lora_fast.spef``
+``padauk_lora_slow.lib``,          New: take again
+``padauk_lora_fast.lib``
+``padauk_lora.lef``                Written again, with pins, pin order and
+                                   outline equal to release 1.3's
+``padauk_lora_func_1300.sdc``,     New: take the pair of the grade (section 2)
+``padauk_lora_shift_1300.sdc``,
+``padauk_lora_func_1200.sdc``,
+``padauk_lora_shift_1200.sdc``
+``padauk_lora_spares.txt``         New: 646 spares, none in use
+=================================  ===========================================
+
+``make lef-compare``, which ``make handoff`` runs, compares the new LEF
+with ``doc/views/padauk_lora_1.3_pins.txt``. That table was generated by
+``scripts/lef_pins.py`` from release 1.3's LEF (MD5
+``c7a7392ad780d90d970cf332b3a3f8c7``, which is release 1.2's too). It
+holds the outline, every pin with its direction, use and shapes, and the
+order of the signal pins along each edge. The report
+(``compare_1.3.txt``) ends in ``PASS pins and outline equal``, and any
+difference fails the hand-off. The comparison was seen to fail on a LEF
+with ``res_valid`` moved by one track (fault ``lef_pin_moved``).
 
 3 Pins
 ======
@@ -166,8 +225,9 @@ Places      Pins                                                              y 
 The engine gives base lane j and takes result lane j back at the same
 place, so each lane's wires stay together at the top level. A new build
 may move the north, south and east pins within their ranges, so their
-positions must be taken from the LEF of the build in use. The west pins
-move only with the table. The supply pins are described in section 6.1.
+positions must be taken from the LEF of the build in use. Release 1.4's
+pins all lie where release 1.3's lie (section 2.3). The west pins move
+only with the table. The supply pins are described in section 6.1.
 
 4 Ports
 =======
@@ -179,10 +239,10 @@ interface. The points below concern the top level.
 ----------------------------
 
 A result beat is sampled by the engine exactly 13 ``clk`` cycles after the
-edge that accepted its base beat (14 with ``COLUMNS = 2``), as the
-Padauk-LoRA interface defines. ``res_valid`` has no ready, so the engine
-must reserve its write-back slot at that latency and take every result
-beat. ``base_ready`` is a register output and falls between passes, so the
+edge that accepted its base beat (14 with ``COLUMNS = 2``) at both
+grades, as the Padauk-LoRA interface defines. ``res_valid`` has no ready,
+so the engine must reserve its write-back slot at that latency and take
+every result beat. ``base_ready`` is a register output and falls between passes, so the
 engine must hold each base beat until it is accepted.
 
 4.2 Resets
@@ -201,8 +261,8 @@ therefore wait on the ready outputs and never on a fixed delay.
 4.3 AHB-Lite
 ------------
 
-The slave runs on the 400 MHz fabric clock ``hclk``, which is
-asynchronous to ``clk``. ``hresetn`` must be released synchronously to
+The slave runs on the 400 MHz fabric clock ``hclk`` at both grades, which
+is asynchronous to ``clk``. ``hresetn`` must be released synchronously to
 ``hclk``, and it is timed as an AHB-Lite input. A transfer in the first
 ``hclk`` cycle after its release is taken. A fabric reset alone leaves
 compute traffic running.
@@ -216,41 +276,73 @@ compute traffic running.
 Port budgets are counted from the mean arrival of the block's clock at its
 port registers, not from its clock pin. Every input is driven by a
 ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF. The time left outside
-the block in each mode is listed below, the same for input and output
-delay, with minimum delays of zero. Both clocks run at 10 ns in ``shift``.
+the block in each mode and grade is listed below, the same for input and
+output delay, with minimum delays of zero. Both clocks run at 10 ns in
+``shift``, where the functional ports keep the ``func`` budgets of their
+grade.
 
-=====================================  =====  ==========  ==========
-Ports                                  Clock  ``func``    ``shift``
-=====================================  =====  ==========  ==========
-``base_*``, ``res_*``                  clk    540 ps      540 ps
-``wt_*``                               clk    375 ps      375 ps
-``act_*``                              clk    333 ps      333 ps
+=====================================  =====  ==========  ==========  ==========
+Ports                                  Clock  ``func``    ``func``    ``shift``
+                                              1.3 GHz     1.2 GHz     scan ports
+=====================================  =====  ==========  ==========  ==========
+``base_*``, ``res_*``                  clk    499 ps      540 ps
+``wt_*``                               clk    347 ps      375 ps
+``act_*``                              clk    308 ps      333 ps
 ``ahb_*``, ``hresetn``                 hclk   1.25 ns     1.25 ns
-``scan_in[10:0]``, ``scan_out[10:0]``  clk    333 ps      4.0 ns
-``scan_in[11]``, ``scan_out[11]``      hclk   1.25 ns     4.0 ns
-=====================================  =====  ==========  ==========
+``scan_in[10:0]``, ``scan_out[10:0]``  clk    308 ps      333 ps      4.0 ns
+``scan_in[11]``, ``scan_out[11]``      hclk   1.25 ns     1.25 ns     4.0 ns
+=====================================  =====  ==========  ==========  ==========
 
-The base and result ports are the tightest, with 540 ps of the 833 ps
-period spent outside the west edge. In ``shift`` the scan ports are timed
-against a 10 ns tester cycle with 4.0 ns outside, and the functional ports
-keep their functional budgets. In ``func`` the scan ports still reach the
-scan inputs of the flops and are timed, so the top level's scan wiring
-must meet the ``func`` budgets like a functional port.
+The base and result ports are the tightest, with 499 ps of the 769 ps
+period spent outside the west edge at 1.3 GHz (540 of 833 ps at 1.2 GHz).
+In ``shift`` the scan ports are timed against a 10 ns tester cycle with
+4.0 ns outside. In ``func`` the scan ports still reach the scan inputs of
+the flops and are timed, so the top level's scan wiring must meet the
+``func`` budgets like a functional port.
+
+The 1.3 GHz budgets are those of 1.2 GHz scaled by 12/13 and rounded up,
+on the assumption that the engine and the stream sources are closed at
+1.3 GHz too and keep their share of the cycle (specification, section
+10.2). The requirements do not state this. A neighbour that keeps its
+1.2 GHz budget in absolute time leaves the block 41 ps less on the base
+and result ports, 28 ps less on the weight ports and 25 ps less on the
+activation ports and the ``clk`` scan ports. Release 1.4's setup slacks at
+SS at 1.3 GHz are read against both sets of budgets below.
+
+=========================  ==========  ======================  ==========  ======================
+Ports                      Scaled      Slack                   1.2 GHz     Slack
+                           budget                              budget
+=========================  ==========  ======================  ==========  ======================
+``base_*`` inputs          499 ps      +10.3 ps     540 ps      -30.7 ps
+Outputs to the engine      499 ps      +57.4 ps   540 ps      +16.4 ps
+``wt_*``                   347 ps      +80.5 ps (input), +179.4 ps (output)       375 ps      +52.5 ps (input), +151.4 ps (output)
+``act_*``                  308 ps      +126.2 ps (input), +224.8 ps (output)      333 ps      +101.2 ps (input), +199.8 ps (output)
+=========================  ==========  ======================  ==========  ======================
+
+The base input slack is that of ``base_valid``, which would read about
+41 ps worse against 540 ps than against 499 ps. On the first whole layout
+(run 29) it read +3.9 ps against the scaled budget and -37.1 ps against
+540 ps, and the worst output read +78.4 ps and +37.4 ps. Where a slack
+against the 1.2 GHz budgets is negative, the 1.3 GHz part needs
+neighbours that meet the scaled budgets.
 
 ``base_valid`` is the one base input that reaches logic rather than a
 port register, because the pass beat counter must see it in the cycle in
-which it arrives. It keeps +38.8 ps at SS against its budget in
-release 1.2 (run 20) and +36.4 ps in release 1.3 (run 25), on the same
-path with the same delays. Sign-off refers the base input delays to a
-register near the mean clock arrival, and on release 1.3's layout it
-takes one clocked 2.4 ps later. The window of section 5.4 bounds how late or early the engine's
-clock may arrive against each instance's port registers.
+which it arrives. It kept +38.8 ps at SS against its budget in release 1.2
+(run 20) and +36.4 ps in release 1.3 (run 25), on the same path with the
+same delays. Sign-off refers the base input delays to a register near the
+mean clock arrival, and on release 1.3's layout it takes one clocked
+2.4 ps later. On release 1.4's first whole layout (run 29) it keeps
++3.9 ps at 1.3 GHz and +27.0 ps at 1.2 GHz, because two hold buffers that
+FF hold needs lie on the path. The window of section 5.4 bounds how late
+or early the engine's clock may arrive against each instance's port
+registers.
 
 ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift`` by case
 analysis, so it has no budget and must be settled before the clocks of
-either mode start. ``rst_n`` is bounded to one compute period, 833 ps, in
-both modes and has no hold check, because it reaches only the first flop
-of its synchronizer.
+either mode start. ``rst_n`` is bounded to one compute period of the grade
+(769 ps at 1.3 GHz, 833 ps at 1.2 GHz) in both modes and has no hold
+check, because it reaches only the first flop of its synchronizer.
 
 5.2 Clock arrival
 -----------------
@@ -272,6 +364,10 @@ clock tree path arcs. The top-level clock tree must take the insertion
 delay as the latency of each instance's ``clk`` pin, so that the mean
 arrival at the port registers lines up with the engine's registers.
 
+Release 1.4 has a clock tree of its own. Its views give an insertion
+delay of 270.1 ps at SS and 168.3 ps at FF, and a top level that takes release 1.4 uses
+those figures in place of run 20's.
+
 5.3 Flat timing of the instances
 --------------------------------
 
@@ -285,12 +381,13 @@ for each corner.
    each instance with its path, for example
    ``read_spef -corner slow -path <instance> padauk_lora_slow.spef``, and
    ``padauk_lora_fast.spef`` for the fast corner.
-3. Take the exceptions of ``padauk_lora_func.sdc`` and
-   ``padauk_lora_shift.sdc`` into the top level's constraints for the
-   same modes: the case analysis on ``scan_en``, the 10% SRAM derates, the
-   ``rst_n`` bound and the one-period bounds between ``clk`` and ``hclk``
-   with their hold false paths. The block's SDC states the crossing bounds
-   between whole clocks, and at the top level they must be limited to each
+3. Take the exceptions of the grade's ``func`` and ``shift`` SDC files
+   (``padauk_lora_func_1300.sdc`` and ``padauk_lora_shift_1300.sdc`` at
+   1.3 GHz) into the top level's constraints for the same modes. These are
+   the case analysis on ``scan_en``, the 10% SRAM derates, the ``rst_n``
+   bound and the bounds of one compute period between ``clk`` and
+   ``hclk`` with their hold false paths. The block's SDC states the
+   crossing bounds between whole clocks, and at the top level they must be limited to each
    instance's registers, so that they do not cover the top's own paths.
    The block's port delays are replaced by the top level's own paths.
 
@@ -298,9 +395,10 @@ Hold inside a block reads a few picoseconds worse when the block is timed
 flat in a top than when it is timed alone (4 to 6 ps have been seen,
 though no run of this block has measured it). Sign-off therefore holds
 hold to at least 10 ps at SS and FF, as a goal of the block's
-configuration, and the worst hold of runs 20 and 25 is +11.0 ps at FF. A hold
-failure inside an instance that is deeper than this margin points at the
-clock that the top level delivers to the ``clk`` pin.
+configuration. The worst hold of runs 20 and 25 is +11.0 ps at FF, and
+that of release 1.4's first whole layout +11.7 ps at FF at both grades
+(run 29). A hold failure inside an instance that is deeper than this
+margin points at the clock that the top level delivers to the ``clk`` pin.
 
 Each Liberty view is written in a session that loads its own corner alone,
 from the SDC without ``set_driving_cell``. With both corners loaded, the
@@ -339,6 +437,21 @@ run 25 gives the same ports with 23.6 ps early and 36.4 ps late at SS
 another register there (section 5.1). A top level that takes release 1.3
 must use that window.
 
+Release 1.4 has a window for each grade, read from the port slacks of
+that grade's sign-off (``make engine-window-1300`` and ``make
+engine-window-1200``). A top level that takes release 1.4 must use the
+window of its grade, as listed below.
+
+=======  ===========================  ==========================
+Grade    Window at SS (at FF)         Sign-off run
+=======  ===========================  ==========================
+1.3 GHz  -23.3 ps to +10.3 ps at SS (-14.5 ps to +6.4 ps at FF)       @@RUN_RELEASE@@
+1.2 GHz  -23.3 ps to +33.4 ps at SS (-14.5 ps to +20.8 ps at FF)       @@RUN_RELEASE@@
+=======  ===========================  ==========================
+
+At 1.3 GHz the late side can be no wider than ``base_valid``'s setup slack
+at SS, which was +3.9 ps on the first whole layout (run 29).
+
 6 Power
 =======
 
@@ -350,7 +463,8 @@ must use that window.
 are centred at x = 12.92 + 21.6k um and the ``VSS`` stripes at
 x = 9.72 + 21.6k um (k = 0 to 13). The top level must connect to every
 stripe. The block's mesh takes M8 and M9 inside the outline, and nothing of
-the top level may cross the block.
+the top level may cross the block. Release 1.4's supply pins are release
+1.3's (section 2.3).
 
 6.2 IR drop
 -----------
@@ -370,6 +484,20 @@ macros draw 7.6, 5.4 and 4.2 mW in it (run 06). The block's drop therefore
 errs high. No run has measured it without the added powers, so the shares
 above stand.
 
+Release 1.4 is analysed at each grade. The 1.3 GHz analysis adds the macro
+powers scaled with the clock (4.34, 2.17 and 0.87 mW) and the activity of
+the workload run at the 1.3 GHz period. The drops and the share left to
+the top level, 2% less the block's drop on each rail, are listed below.
+
+=======  =====================  ==========================
+Grade    Block's drop           Left to the top level
+=======  =====================  ==========================
+1.3 GHz  1.37% (9.6 mV, worst rail)            0.63%
+1.2 GHz  1.27% (8.9 mV, worst rail)            0.73%
+=======  =====================  ==========================
+
+A top level that builds the 1.3 GHz part must meet the 1.3 GHz share.
+
 6.3 Supply current
 ------------------
 
@@ -380,3 +508,18 @@ TT corner's nominal supply of 0.7 V this is about 131 mA on each rail, and
 about 4.2 A for the 32 instances. The figure counts the macros as the IR
 analysis does (about 45 mW of the total at the run 06 figures), and it is
 an estimate, because the macro powers are.
+
+Release 1.4's power and leakage on the workload run at each grade are
+listed below, at TT, with the macros counted in the same way. The rail
+current is the power over 0.7 V, and the 32 instances draw 32 times
+that.
+
+=======  ==================  ====================  ======================
+Grade    Power at TT         Leakage at TT         Current on each rail
+=======  ==================  ====================  ======================
+1.3 GHz  97.06 mW      0.919 mW      139 mA
+1.2 GHz  89.60 mW      0.919 mW      128 mA
+=======  ==================  ====================  ======================
+
+The threshold-swap stage of the layout reports leakage at SS and FF before
+and after its swaps (specification, section 10.6).

@@ -23,7 +23,8 @@ synchronous to ``clk``.
 =====================  =====  ======  ==========================================
 Port                   Dir    Width   Function
 =====================  =====  ======  ==========================================
-``clk``                in     1       Compute clock, 1.2 GHz
+``clk``                in     1       Compute clock, 1.3 or 1.2 GHz
+                                      (section 1.1)
 ``rst_n``              in     1       Compute reset, active low, asynchronous
                                       to ``clk`` edges, synchronized inside
 ``wt_tvalid``          in     1       Weight stream valid
@@ -70,6 +71,27 @@ Port                   Dir    Width   Function
 
 Lane j of a 128-bit FP32 bus occupies bits 32j+31 to 32j. Element i of a
 128-bit E4M3 vector occupies bits 8i+7 to 8i.
+
+1.1 Clocks and port budgets
+---------------------------
+
+The block has two speed grades, which differ only in the frequency of
+``clk``. Every rule and every count of cycles in this document holds at
+both. ``hclk`` runs at 400 MHz at both grades. The time that each grade
+leaves outside the block in the ``func`` mode is listed below, the same for
+input and output delay, counted from the block's mean clock arrival at its
+port registers, with minimum delays of zero.
+
+=======  ==========  =====================  ========  =========  ======================
+Grade    ``clk``     ``base_*``, ``res_*``  ``wt_*``  ``act_*``  ``ahb_*``, ``hresetn``
+         period
+=======  ==========  =====================  ========  =========  ======================
+1.3 GHz  0.7692 ns   499 ps                 347 ps    308 ps     1.25 ns
+1.2 GHz  0.8333 ns   540 ps                 375 ps    333 ps     1.25 ns
+=======  ==========  =====================  ========  =========  ======================
+
+The scan ports of chains 0 to 10 take the ``act_*`` budget of the grade in
+``func``, and chain 11 the ``ahb_*`` budget.
 
 2 Segments and activations
 ==========================
@@ -194,7 +216,8 @@ consumer must take every result beat.
 
 Latency is counted from the rising edge of ``clk`` that accepts a base beat
 to the rising edge at which the consumer samples its result beat. It is
-fixed at 13 cycles with four columns, and 14 with two.
+fixed at 13 cycles with four columns, and 14 with two, at both speed
+grades.
 
 4.4 Late-activation bound
 -------------------------
@@ -282,9 +305,10 @@ the start of each segment and added to its descriptor's scale, so the
 requantizer scales by 2 to the power scale + SCALE_BIAS. The sum
 (-48 to 46) is used as it is, with no wrap or clamp.
 
-REVISION reads 0x01, the metal revision of the block. Releases 1.0 to 1.2
-read 0x00 there and read ACTIVE[16] as 0, so software reads REVISION before
-it relies on BUSY.
+REVISION reads 0x01. It is the revision of the register map, and 0x01 is
+the map of releases 1.3 and 1.4. Releases 1.0 to 1.2 read 0x00 there and
+read ACTIVE[16] as 0, so software reads REVISION before it relies on BUSY.
+REVISION does not change with the speed grade.
 
 COMPUTE_RESET reads 1 while the compute domain is in reset, through a
 synchronizer of its own. CONFIG_PENDING reads 1 from a CONTROL write, or

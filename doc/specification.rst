@@ -18,9 +18,10 @@ projection h = A x over the layer's input, requantizes h to E4M3 and then
 adds the up projection B h to each base output as it arrives from the
 engine.
 
-The block is hardened flat in ASAP7 on a 1.2 GHz compute clock. It contains
-seven SRAM macros and about 56,000 standard cells (section 12). The die
-carries 32 instances, one beside each matrix engine.
+The block is hardened flat in ASAP7 on a 1.3 GHz compute clock, and the
+same layout is signed off at 1.2 GHz as a second speed grade (section 3.1).
+It contains seven SRAM macros and about 56,000 standard cells (section 12).
+The die carries 32 instances, one beside each matrix engine.
 
 The datapath is a row of ``COLUMNS`` dot-product columns. Each column
 multiplies sixteen E4M3 pairs a cycle, sums the exact products in a 32-bit
@@ -62,18 +63,25 @@ Pin edges are given in section 9 and port budgets in section 10.
 --------------------
 
 The block has two clocks, which are asynchronous to each other. The compute
-clock (1.2 GHz) is one eighth of the 9.6 Gb/s pin rate of the memory stacks
-that feed the weight stream. The fabric clock (400 MHz) runs the AHB-Lite
-slave. The modes are ``func`` and ``shift``, and both clocks run at
-100 MHz in ``shift``. The clocks are listed below.
+clock is one eighth of the pin rate of the memory stacks that feed the
+weight stream. It runs at 1.3 GHz for stacks of 10.4 Gb/s and at 1.2 GHz
+for stacks of 9.6 Gb/s, and these are the block's two speed grades. One
+routed database serves both, built for 1.3 GHz and signed off at each
+grade (section 14.2). The fabric clock (400 MHz) runs the AHB-Lite slave
+at both grades. The modes are ``func`` and ``shift``, and both clocks run
+at 100 MHz in ``shift``. The clocks are listed below.
 
-=========  ===========  ============  ============  ============
-Clock      Func period  Shift period  Setup         Hold
-                                      uncertainty   uncertainty
-=========  ===========  ============  ============  ============
-``clk``    0.8333 ns    10 ns         25 ps         8 ps
-``hclk``   2.5 ns       10 ns         75 ps         8 ps
-=========  ===========  ============  ============  ============
+=========  ===========  ===========  ============  ============  ============
+Clock      Func period  Func period  Shift period  Setup         Hold
+           1.3 GHz      1.2 GHz                    uncertainty   uncertainty
+=========  ===========  ===========  ============  ============  ============
+``clk``    0.7692 ns    0.8333 ns    10 ns         25 ps         8 ps
+``hclk``   2.5 ns       2.5 ns       10 ns         75 ps         8 ps
+=========  ===========  ===========  ============  ============  ============
+
+The uncertainties are the same at both grades, because jitter and skew do
+not shrink with the period. The names of the clocks, the modes and the port
+prefixes do not change with the grade.
 
 3.2 Clock gates
 ---------------
@@ -90,8 +98,8 @@ are never gated.
 
 Every register is reset synchronously, because ASAP7 has no scan flop with
 an asynchronous reset. The holding registers of section 3.4 are the only
-registers without reset. From release 1.3 they include BUSY's register
-(``busy_hold_n``, section 14.2).
+registers without reset. BUSY's register (``registers.busy_hold``,
+section 14.2) is one of them.
 
 ``rst_n`` reaches the compute domain through a two-flop synchronizer, so the
 compute domain enters and leaves reset two ``clk`` edges after the pin.
@@ -136,10 +144,9 @@ two-flop ``sync_cell`` synchronizers.
 
 The holding registers are unknown after power-up. They are never read
 before the first load, so the four-state reset check (section 11) does not
-see them at an output. BUSY's register of release 1.3 is loaded in the
-same cycle as the snapshot registers and read only through the snapshot,
-so the same holds for it, and the crossing check takes it as one of the
-snapshot holding registers by its instance name.
+see them at an output. BUSY's register is loaded with ACTIVE's other
+holding bits and read only through the snapshot, so the same holds for
+it.
 
 4 Arithmetic
 ============
@@ -228,16 +235,20 @@ largest-exponent register is duplicated. A stage with slack to spare gets
 logic moved into it, or its cells are recovered to smaller and higher-Vt
 ones.
 
-The layout holds the balance by repairing setup to a margin of 80 ps at
-the estimates of the clock-tree and global-route stages, by sizing and
-buffering alone. Without a margin, only the paths that happened to fail at
+The layout holds the balance by repairing setup at the estimates of the
+clock-tree and global-route stages to an effective period of 753 ps, by
+sizing and buffering alone. That is a margin of 80 ps at 1.2 GHz, which
+release 1.2's layout used, and 16 ps at 1.3 GHz, which release 1.4's uses
+(section 10.4). Without a margin, only the paths that happened to fail at
 the estimate were repaired, and the worst stage moved by 25 ps between
 layouts of the same logic (runs 07 and 08). Threshold swaps were barred
 from the repair because a swapped path turns LVT whole and lands 50 ps or
 more past the margin, which spread the stages by 53 to 69 ps (runs 09, 10
 and 12). With sizing alone every stage lay within 23.3 ps of the worst
-(run 13). The margin is not a sign-off bar, and the ECO stage repairs hold
-against a setup bar of 0 ps.
+(run 13). Threshold swaps stay barred from the repair in release 1.4,
+which places SLVT in a stage of its own, one cell per path at a time
+(section 10.6). The margin is not a sign-off bar, and the ECO stage repairs
+hold against a setup bar of 0 ps.
 
 5.3 Pipeline detail
 -------------------
@@ -338,7 +349,9 @@ three cycles. A two-token segment has eight tile changes in 4,096 cycles,
 about 20 cycles or 0.5%. The limit allows 2% over 2,048 cycles for tile and
 segment changes, which is 2,088.96, so the workload run must measure at
 most 2,089 cycles a token over back-to-back two-token segments. With two
-columns the limit is twice that, 4,178 cycles. The run prints
+columns the limit is twice that, 4,178 cycles. The limits are counted in
+cycles and hold at both speed grades, so a token takes 12/13 of the time at
+1.3 GHz. The run prints
 ``FIGURE cycles_per_token N`` and ``FIGURE latency_cycles N``, and section
 11.2 gives how it measures them.
 
@@ -348,16 +361,18 @@ columns the limit is twice that, 4,178 cycles. The run prints
 Every macro sits behind a wrapper of its own (``sram_256x256``,
 ``sram_256x128``, ``sram_128x64``), which is also modelled for simulation.
 The macros are listed below. Their powers are estimates used for IR
-analysis.
+analysis at each grade, and the 1.3 GHz figures are those of 1.2 GHz
+scaled with the clock by 13/12.
 
-================  ====================  =====  =============  ==========  =====
-Use               Macro                 Count  Size (um)      Area (um2)  mW
-================  ====================  =====  =============  ==========  =====
-Weight store      ``fakeram7_256x256``  4      33.25 x 84.0   11,172      4.0
-Activation store  ``fakeram_256x128``   2      16.72 x 84.0   2,809       2.0
-Partial store     ``fakeram7_128x64``   1      16.72 x 21.6   361         0.8
-Total                                   7                     14,342      20.8
-================  ====================  =====  =============  ==========  =====
+================  ====================  =====  =============  ==========  =======  =======
+Use               Macro                 Count  Size (um)      Area (um2)  mW at    mW at
+                                                                          1.2 GHz  1.3 GHz
+================  ====================  =====  =============  ==========  =======  =======
+Weight store      ``fakeram7_256x256``  4      33.25 x 84.0   11,172      4.0      4.34
+Activation store  ``fakeram_256x128``   2      16.72 x 84.0   2,809       2.0      2.17
+Partial store     ``fakeram7_128x64``   1      16.72 x 21.6   361         0.8      0.87
+Total                                   7                     14,342      20.8     22.57
+================  ====================  =====  =============  ==========  =======  =======
 
 The weight store is two halves of 16 KB, one tile each. Each half is a pair
 of banks, lane pair 0 (columns 0 and 1) and lane pair 1 (columns 2 and 3),
@@ -388,10 +403,11 @@ earlier than the derated hold plus the hold uncertainty less the advance.
 * At SS the bound is 55 + 8 - 80 = -17 ps, so every path meets hold.
 
 The advance is paid on the setup side of the paths into the SRAMs, which
-keep 833 - 80 - 55 - 25 = 673 ps at SS for clock to output and wire. The
-read paths gain it, and keep 833 + 80 - 240 - 25 = 648 ps at SS for the
-read wire, the half select and the decode into stage 2. Hold cells that are
-still needed are placed beside the launching registers, outside the
+keep 833 - 80 - 55 - 25 = 673 ps at SS for clock to output and wire at
+1.2 GHz, and 769 - 80 - 55 - 25 = 609 ps at 1.3 GHz. The read paths gain
+it, and keep 833 + 80 - 240 - 25 = 648 ps at SS (584 ps at 1.3 GHz) for
+the read wire, the half select and the decode into stage 2. Hold cells that
+are still needed are placed beside the launching registers, outside the
 channels.
 
 9 Floorplan
@@ -424,6 +440,15 @@ cells and macros over the core, taps, fill and decap aside, the spare
 cells of section 9.7 counted), and the macros take 31% of the core. The
 spare cells take 0.18% of it, and the hold buffers that bring every end
 to the margin of section 10.4 about 0.7%.
+
+That leaves 0.02% of the 45,723 um2 core, about 9 um2, below the bar of
+53%. Release 1.4 keeps the outline and the band of 52 +/- 1%, so a layout
+that spends more area on repair than release 1.2's can pass the bar. Its
+repair therefore aims at the same effective period (section 10.4), and the
+flow stops when utilization, counted as above, passes 53% after the tree
+repair or after the global-route repair (``flow/utilization_gate.tcl``). BUSY's
+register in the RTL adds 2 to 3 um2 (DR-42). The first whole layout of
+release 1.4 measures 52.78% in the flow (run 29).
 
 9.2 Regions
 -----------
@@ -561,6 +586,11 @@ each rail at 0.7 V, and the block's drop errs high. No run has measured the
 drop without the added powers. The standard-cell current comes from the
 activity of the workload run.
 
+The 1.3 GHz sign-off adds the 1.3 GHz macro powers of section 8 and runs
+the workload at the 1.3 GHz period. The limit of 2% and the block's design
+share of 1% are the same at both grades. Release 1.4's drops are
+1.37% (9.6 mV, worst rail) at 1.3 GHz and 1.27% (8.9 mV, worst rail) at 1.2 GHz.
+
 9.7 Spare cells
 ---------------
 
@@ -623,8 +653,9 @@ loads, and only those nets are routed again, with every other wire held
 (section 14.1). A spare flop used as a register is already a sink of the
 ``clk`` tree and a member of its chain, so neither the tree nor the chains
 change. A fix that needs another threshold, drive or cell is not
-metal-only. Release 1.3 is the first such change, and the hand-off spare
-list marks the 26 spares that it uses.
+metal-only. Release 1.3 was the first such change and used 26 spares
+(section 14.1). Release 1.4 is a new layout with release 1.2's spare plan,
+so its 646 spares are all free again.
 
 10 Timing budgets
 =================
@@ -636,47 +667,79 @@ Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, each with
 extracted parasitics and a 5% OCV derate. The clock uncertainties are those
 of section 3.1. The SRAM views are derated as in section 8.1. SLVT cells are
 limited to 25% of the cells, for the product's leakage budget, and LVT
-cells are unrestricted.
+cells are unrestricted. Section 10.6 gives where release 1.4 may place
+SLVT. The corners, derates and limits are the same at both grades.
 
 10.2 Ports
 ----------
 
 Port budgets are counted from the mean clock arrival at the block's
 registers. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output
-drives 5 fF. The ``func`` budgets outside the block are listed below, each
-for input and output delay, with minimum delays of zero. The time inside the
-block is the rest of the period.
+drives 5 fF. The ``func`` budgets outside the block are listed below for
+each grade, each for input and output delay, with minimum delays of zero.
+The time inside the block is the rest of the period.
 
-============================  ===============================  ======  =======  ======
-Interface                     Ports                            Clock   Outside  Inside
-============================  ===============================  ======  =======  ======
-Base outputs and results      ``base_*``, ``res_*``            clk     540 ps   293 ps
-Weights and tile request      ``wt_*``                         clk     375 ps   458 ps
-Activations                   ``act_*``                        clk     333 ps   500 ps
-AHB-Lite and fabric reset     ``ahb_*``, ``hresetn``           hclk    1.25 ns  1.25 ns
-Scan chains 0 to 10           ``scan_in[10:0]``,               clk     333 ps   500 ps
-                              ``scan_out[10:0]``
-Scan chain 11                 ``scan_in[11]``,                 hclk    1.25 ns  1.25 ns
-                              ``scan_out[11]``
-============================  ===============================  ======  =======  ======
+==========================  =====================  =====  =======  =======  =======  =======
+Interface                   Ports                  Clock  Outside  Inside   Outside  Inside
+                                                          1.2 GHz  1.2 GHz  1.3 GHz  1.3 GHz
+==========================  =====================  =====  =======  =======  =======  =======
+Base outputs and results    ``base_*``, ``res_*``  clk    540 ps   293 ps   499 ps   270 ps
+Weights and tile request    ``wt_*``               clk    375 ps   458 ps   347 ps   422 ps
+Activations                 ``act_*``              clk    333 ps   500 ps   308 ps   461 ps
+AHB-Lite and fabric reset   ``ahb_*``,             hclk   1.25 ns  1.25 ns  1.25 ns  1.25 ns
+                            ``hresetn``
+Scan chains 0 to 10         ``scan_in[10:0]``,     clk    333 ps   500 ps   308 ps   461 ps
+                            ``scan_out[10:0]``
+Scan chain 11               ``scan_in[11]``,       hclk   1.25 ns  1.25 ns  1.25 ns  1.25 ns
+                            ``scan_out[11]``
+==========================  =====================  =====  =======  =======  =======  =======
+
+The requirements give the compute-clock budgets at 1.2 GHz alone. The
+neighbours (the matrix engine and the stream sources) are assumed to be
+closed at the same grade as the block and to keep their share of the
+cycle. Each 1.3 GHz budget is therefore the 1.2 GHz budget scaled by 12/13
+and rounded up to the next ps, which leaves the rounding outside the
+block, as follows.
+
+* Base outputs and results: 540 x 12/13 = 498.46 ps, taken as 499 ps.
+* Weights and tile request: 375 x 12/13 = 346.15 ps, taken as 347 ps.
+* Activations, and the ``clk`` scan ports with them: 333 x 12/13 =
+  307.38 ps, taken as 308 ps.
+
+The requirements do not state this assumption. A neighbour that keeps the
+1.2 GHz budget in absolute time leaves the block 41, 28 and 25 ps less on
+these ports, so the integration notes give the port slacks at 1.3 GHz
+against both sets of budgets (DR-41). The ``hclk`` budgets do not change,
+because ``hclk`` runs at 400 MHz at both grades.
 
 The base and result ports are the tightest. The matrix engine samples and
 launches deep in its accumulator pipeline, so 540 ps of the 833 ps period
-are spent outside the west edge. The 293 ps inside lose 25 ps to
-uncertainty and up to 30 ps to the port register's distance from the mean
-clock arrival, which leaves about 238 ps for the pin wire, any buffer and
+at 1.2 GHz, and 499 ps of 769 ps at 1.3 GHz, are spent outside the west
+edge. At 1.3 GHz the 270 ps inside lose 25 ps to uncertainty and up to
+30 ps to the port register's distance from the mean clock arrival, which
+leaves about 215 ps (238 ps at 1.2 GHz) for the pin wire, any buffer and
 the register. The port registers, ``base_ready`` and the final FP32 add
 must therefore sit at the west edge.
 
 The scan ports are timed in both modes. In ``func`` they still reach the
 scan inputs of the flops, so they keep the budgets above. In ``shift`` both
 clocks run at 10 ns, the scan ports are timed against that tester cycle
-with 4.0 ns outside, and the functional ports keep their ``func`` budgets.
-``scan_en`` is held at 0 in ``func`` and at 1 in ``shift`` by case
-analysis, because it is static in each mode, so it has no budget. ``rst_n``
-is asynchronous to ``clk`` and reaches only the first flop of its
-synchronizer. It is bounded to one compute period, 833 ps, in both modes
-and has no hold check.
+with 4.0 ns outside, and the functional ports keep the ``func`` budgets of
+their grade. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift`` by
+case analysis, because it is static in each mode, so it has no budget.
+``rst_n`` is asynchronous to ``clk`` and reaches only the first flop of its
+synchronizer. It is bounded to one compute period of the grade (769 ps at
+1.3 GHz, 833 ps at 1.2 GHz) in both modes and has no hold check. The
+crossings between ``clk`` and ``hclk`` are bounded to the same period.
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` hold the period and
+the three compute-clock budgets of each grade in a small table and select
+them by ``speed_grade``, which is 1200 unless ``constraints/grade_1300.sdc``
+is read first and sets it to 1300. ``make constraints`` writes the four
+files of ``build/constraints``. ``func_1300.sdc`` and ``shift_1300.sdc``
+are the grade file followed by the mode file, and ``func_1200.sdc`` and
+``shift_1200.sdc`` are the mode file alone. Synthesis and layout read
+``func_1300.sdc``.
 
 The ``base_valid`` path is accepted as it stands rather than registered at
 the port. ``base_ready`` is a register and must be low in the cycle after
@@ -733,6 +796,22 @@ therefore kept, and the RTL is unchanged. At the top level the path also
 loses whatever the engine's launching clock arrives later than the
 block's mean port-register arrival (section 10.5).
 
+At 1.3 GHz the period is 64 ps shorter and the budget outside 41 ps
+smaller, so the path keeps 23 ps less than at 1.2 GHz on the same layout.
+On release 1.4's first whole layout (run 29) the hold repair put two RVT
+``BUFx2`` on it,
+one after the port and one after the AND that feeds the eight
+``base.beat_count`` registers, 69 ps together at SS. FF hold needs them,
+because the minimum input delay is 0 and the capture clock is 48 ps ahead
+of the reference register at SS, mostly the 5% derates on two clock paths
+of about 290 ps. An earlier capture clock buys as little here as in
+release 1.2. Each buffer gives about 18 ps of FF hold for 35 ps of SS
+setup, and the group keeps +13 to +23 ps of FF hold with them, so neither
+can go without taking hold under the 10 ps goal. Taking the cone out of
+the routed-block repair left +3.1 ps (run 32). The threshold-swap stage
+leaves the cone alone (section 10.6), and the setup and hold of the path
+at both grades are given in section 14.2 (DR-40).
+
 10.3 Clock arrival
 ------------------
 
@@ -754,8 +833,18 @@ about 1.5 ps better than sign-off. Routing took up to 5 ps of the tree
 stage's margin, and before the ECO stage repaired to the margin, sign-off
 read +3.9 ps at FF on a base input (run 19).
 
-Setup has no margin beyond sign-off's bar. The repair margin of 80 ps at
-the tree and global-route stages (section 5.2) is there for stage balance.
+Setup has no margin beyond sign-off's bar. The repair margin at the tree
+and global-route stages (section 5.2) is there for stage balance. It is set
+from the effective period, so that both layouts aim at the same target.
+
+* Release 1.2, at 1.2 GHz: 833.3 - 80 = 753.3 ps.
+* Release 1.4, at 1.3 GHz: 769.2 - 16 = 753.2 ps.
+
+The repair then aims at the same target as in release 1.2 and spends
+about the same area, which the outline can barely spare (section 9.1).
+The 80 ps margin at 1.3 GHz would have aimed at 689 ps. The hold margins
+are the same at both grades, and the threshold-swap stage keeps its own
+hold floor of 20 ps (section 10.6).
 
 10.5 Engine clock window
 ------------------------
@@ -793,6 +882,49 @@ window is 23.6 ps early to 36.4 ps late at SS (-14.6 to +22.6 ps at FF),
 with the same ports binding. The data and clock delays of those paths are
 unchanged, and sign-off refers the base input delays to another register
 near the mean arrival, clocked 2.4 ps later.
+
+Release 1.4 has a window for each grade, read by ``make
+engine-window-1300`` and ``make engine-window-1200`` from the sign-off run
+of that grade. Hold does not change with the grade, so the early side
+moves only where output setup binds it, and the late side at 1.3 GHz can
+be no wider than ``base_valid``'s setup slack at SS. The windows of the release are
+-23.3 ps to +10.3 ps at SS (-14.5 ps to +6.4 ps at FF) at 1.3 GHz and -23.3 ps to +33.4 ps at SS (-14.5 ps to +20.8 ps at FF) at 1.2 GHz.
+
+10.6 Threshold swaps
+--------------------
+
+Release 1.4 places SLVT cells in one stage of its own and in no other. The
+layout reads the SLVT libraries, and every stock step has them barred
+(``set_dont_use``), so placement, the tree, the repairs and the
+routed-block repair use LVT and RVT alone. The threshold-swap stage
+(``flow/slvt_swap.tcl``, sourced in ``flow/post_cts.tcl``) runs after the
+tree repair and works by path, with the bounds below.
+
+* It takes the paths that are still below the target slack at SS, the
+  repair margin of 16 ps.
+* In each round it swaps one cell on each such path, the one with the
+  largest delay, and times the block again.
+* It stops when no path is below the target, or when SLVT cells reach
+  20% of the cells.
+* It takes back every swap after which the hold slack at the cell's output
+  falls under 20 ps at SS or at FF.
+* It leaves out the fan-out cone of ``base_valid``.
+* It reports leakage before and after the swaps at SS and FF.
+
+One cell per path and round keeps a path from turning SLVT whole, which
+overshot the target by 50 ps or more and spread the stages when the stock
+repair swapped thresholds (section 5.2). A swap also speeds the short paths
+through the cell and takes about 1 ps of hold at FF for every 2 ps that it
+gains at SS, hence the hold floor (DR-38). The cone of ``base_valid`` is
+left out because its group has only +13.1 to +18.3 ps of hold at FF
+(run 29), already under the floor.
+
+The stop at 20% keeps 5% of the 25% allowance in reserve for later changes.
+The reserve cannot serve a metal-only change, because a change of
+threshold alters the implant layers. It is kept for a later release that
+changes the base layers, and metal-only changes use the RVT spare cells of
+section 9.7. Run 29 placed no SLVT. The release layout holds
+no SLVT cells, and the swapped paths lie nowhere, because the stage found no path below its target after the tree repair of run 33.
 
 11 Test and verification
 ========================
@@ -1011,8 +1143,10 @@ the routed design of that RTL. A later RTL change needs a reason from a
 report, a review or a failing test, and names it. The changes since are
 release 1.1's saturation count (interface, section 5.2), which adds 17
 registers, and synthesis of release 1.2's RTL gives 56,013 cells, 11,805
-of them registers (run 20), and release 1.3's BUSY and REVISION, which add
-one register (``busy_hold_n``) as a patch to a copy (section 14.1).
+of them registers (run 20), and release 1.3's BUSY and REVISION, which
+added one register (``busy_hold_n``) as a patch to a copy (section 14.1).
+Release 1.4 holds those changes in ``rtl/``, with BUSY's register as an
+ordinary register of the term (``busy_hold``, section 14.2).
 
 14 Releases
 ===========
@@ -1021,37 +1155,47 @@ Each release is a commit of this repository, and ``make release`` in a
 clean checkout of that commit rebuilds it to GDS and signs it off. The
 repository carries no tags, so the releases are named by commit below.
 
-=======  ===========  ======================================================
-Release  Commit       Layout
-=======  ===========  ======================================================
-1.0      ``ae79a24``  RTL frozen at ``8b2d5a4``, routed DEF MD5
-                      ``c68fbaa5b1871701121d6989aab573ed`` (runs 14 and 15)
-1.1      ``5916162``  Saturation count in ERRORS[31:24] as a functional ECO
-                      on 1.0's routed block, routed DEF MD5
-                      ``533a1d0ebc0ca8be6e0d167cf8a0dd4e`` (runs 17 and 18)
-1.2      ``8df8f2f``  1.1's RTL laid out again, with the west pin plan, spare
-                      cells and the margins of sections 9.3, 9.7 and 10.4,
-                      routed DEF MD5 ``57c5919cc17c9f228f66159e4cffe636``
-                      (runs 20 and 22)
-1.3      ``41b7dee``  BUSY and REVISION as a metal-only change on 1.2's
-                      routed block (section 14.1), routed DEF MD5
-                      ``dd180ec1d84fe364bde02751285e1d9a`` (runs 25 and 26)
-=======  ===========  ======================================================
+=======  =================  ======================================================
+Release  Commit             Layout
+=======  =================  ======================================================
+1.0      ``ae79a24``        RTL frozen at ``8b2d5a4``, routed DEF MD5
+                            ``c68fbaa5b1871701121d6989aab573ed`` (runs 14 and 15)
+1.1      ``5916162``        Saturation count in ERRORS[31:24] as a functional ECO
+                            on 1.0's routed block, routed DEF MD5
+                            ``533a1d0ebc0ca8be6e0d167cf8a0dd4e`` (runs 17 and 18)
+1.2      ``8df8f2f``        1.1's RTL laid out again, with the west pin plan, spare
+                            cells and the margins of sections 9.3, 9.7 and 10.4,
+                            routed DEF MD5 ``57c5919cc17c9f228f66159e4cffe636``
+                            (runs 20 and 22)
+1.3      ``41b7dee``        BUSY and REVISION as a metal-only change on 1.2's
+                            routed block (section 14.1), routed DEF MD5
+                            ``dd180ec1d84fe364bde02751285e1d9a`` (runs 25 and 26)
+1.4      ``@@COMMIT_14@@``  1.3's function laid out again for 1.3 GHz on 1.3's
+                            outline and pins, signed off at 1.3 and 1.2 GHz
+                            (section 14.2), routed DEF MD5 ``9621d43501f86512b57385734854fd11``
+                            (run @@RUN_RELEASE@@)
+=======  =================  ======================================================
 
 Release 1.1 kept 1.0's RTL, scripts and settings and applied its RTL and
 testbench changes as patches to a copy. Release 1.2 holds those changes in
 ``rtl/`` and ``tb/``, which equal 1.1's patched copy file for file, and
 1.1's ECO configuration, patches and scripts stand only at its commit.
 
-Release 1.3 is a metal-only change on release 1.2's routed block (section
-14.1). The RTL, the testbench and the layout scripts that build release
-1.2 stay as they are, so that make rebuilds 1.2's routed DEF exactly, and
-the RTL and testbench
-changes are the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which
-``make eco-src`` applies to a copy in ``build/eco/src``. ``make signoff``
-and ``make release`` sign off release 1.3 with
-``signoff/padauk_lora_eco.toml``, and ``make signoff-1.2`` and
-``make release-1.2`` sign off release 1.2 with its own configuration.
+Release 1.3 was made as a metal-only change on release 1.2's routed block
+(section 14.1). At its commit the RTL, the testbench and the layout
+scripts that build release 1.2 stand as they were, so that make rebuilds
+1.2's routed DEF exactly. Release 1.3's RTL and testbench changes are the
+patches ``eco/rtl.patch`` and ``eco/tb.patch`` there, which ``make
+eco-src`` applies to a copy in ``build/eco/src``. At that commit ``make
+signoff`` and ``make release`` sign off release 1.3 with
+``signoff/padauk_lora_eco.toml``, and ``make signoff-1.2`` and ``make
+release-1.2`` sign off release 1.2 with its own configuration.
+
+Release 1.4 folds release 1.3's patches into ``rtl/`` and ``tb/`` and
+removes the metal-only change's configuration, patches, scripts and make
+targets from the main branch. Releases 1.2 and 1.3 are therefore rebuilt
+from their own commits with their own ``make release``, release 1.2 at
+``8df8f2f`` and release 1.3 at ``41b7dee``.
 
 14.1 Release 1.3
 ----------------
@@ -1060,7 +1204,8 @@ Release 1.3 adds BUSY (ACTIVE[16]) and REVISION (STATUS[15:8], 0x01) to
 the register map (interface, section 5.2), with spare cells and metal
 alone. No cell is added, removed, moved or resized, so the LEF and SDC
 stay release 1.2's and the top level takes a new GDS, netlist, SPEF and
-Liberty.
+Liberty. The patches, scripts and configuration named in this section
+stand at commit ``41b7dee`` and no longer on the main branch.
 
 BUSY is the snapshot of one term, taken in the same cycle as the other
 snapshot registers::
@@ -1070,11 +1215,11 @@ snapshot registers::
 ``wt_req_valid`` covers a segment's first tile request while it waits,
 ``request_position`` the requests of a segment after the first has been
 accepted, ``segment_active`` the segment in the columns and ``draining``
-its results until the last beat leaves. In the RTL patch the scheduler
-gives the first three as ``segment_busy``, the base pipeline gives
-``draining`` as ``results_draining``, and the registers hold the term's
-complement (``busy_hold_n``, no reset), because the spare scan flop has
-only a QN output. The AOI22 ahead of the flop loads the complement of the
+its results until the last beat leaves. In release 1.3's RTL patch the
+scheduler gives the first three as ``segment_busy``, the base pipeline
+gives ``draining`` as ``results_draining``, and the registers hold the
+term's complement (``busy_hold_n``, no reset), because the spare scan flop
+has only a QN output. The AOI22 ahead of the flop loads the complement of the
 term on the snapshot and keeps it otherwise, so QN carries BUSY. An AO22
 loop on QN would instead invert on every ``clk`` edge between snapshots.
 BUSY joins bit 16 of the snapshot data register's load, so it reads zero
@@ -1082,7 +1227,7 @@ wherever that register loads zero, and REVISION joins ``ahb_hrdata[8]``
 ahead of the port buffer. The ACTIVE and STATUS decodes share a zero
 detect of ``data_address`` bits 0, 2 and 4 to 9.
 
-``flow/eco_busy_revision.tcl`` makes the change on release 1.2's final
+``flow/eco_busy_revision.tcl`` made the change on release 1.2's final
 database. It finds every net from the RTL's register and port names (the
 QN nets of the source registers, the snapshot enable that most of the
 ACTIVE holding registers' D gates share with its inverted copy, the word
@@ -1138,7 +1283,7 @@ word load, the two cut nets, the BUSY flop's chain net and nine spare tie
 nets).
 
 The router moves neighbouring wires and clock trunks when it routes on a
-routed database, so the changed nets are routed in a session of their
+routed database, so the changed nets were routed in a session of their
 own. It reads the patched DEF, holds every other net as special wiring
 with its shapes unchanged, routes the 56 nets and fails on any router
 marker, open net or held wire that changed. The new wiring is spliced
@@ -1191,3 +1336,160 @@ Worst setup through a routed net (SS)      +94.0 ps
 Worst hold through a routed net            +38.2 ps
 Setup, hold SS, hold FF of the block       +35.5, +34.5, +12.1 ps
 =========================================  ===================
+
+14.2 Release 1.4
+----------------
+
+Release 1.4 is a new layout of release 1.3's function (BUSY at ACTIVE[16],
+REVISION 0x01 at STATUS[15:8]), closed at a compute clock of 1.3 GHz, one
+eighth of a 10.4 Gb/s stack pin rate. It keeps release 1.3's outline, pins
+and pin order, so the top level keeps the instance's slot and LEF pins, and
+one GDS serves both speed grades. The same routed database is signed off at
+each grade, as listed below.
+
+=======  ====================================  ====================================
+Grade    Configuration                         Limits and design file
+=======  ====================================  ====================================
+1.3 GHz  ``signoff/padauk_lora_1300.toml``     ``signoff/padauk_lora_1300.limits.toml``,
+                                               ``designs/padauk_lora_1300.json``
+1.2 GHz  ``signoff/padauk_lora.toml``          ``signoff/padauk_lora.limits.toml``,
+                                               ``design.json``
+=======  ====================================  ====================================
+
+Latency (at most 14 cycles, 13 on every beat) and throughput (at most
+2,089 cycles per token) are unchanged in cycles. The cell ceiling, the IR
+limit of 2%, the top routing layer (M7) and the outline are those of
+1.2 GHz. The project's own targets hold at both grades, as follows.
+
+* Hold at least +10 ps at SS and at FF.
+* SLVT at most 25% of the cells.
+* Every column stage within 65 ps of the worst on the routed block.
+* Utilization 52 +/- 1% on the same outline, with the spares counted.
+* Latency 13 cycles.
+
+Release 1.3's RTL and testbench patches are folded into ``rtl/`` and
+``tb/``, and ``tb/`` equals the locked testbench file for file.
+``tb/pending`` is the one list of open items, because sign-off accepts only
+one. The two-column build of the top-level testbench passes 12 of 12 runs,
+so the miss that release 1.2's testbench listed for it is gone.
+
+BUSY is now an ordinary register, ``registers.busy_hold``, which holds the
+term itself and is loaded with ACTIVE's other holding bits on the
+snapshot::
+
+    busy_hold    <= segment_busy | results_draining
+    segment_busy  = wt_req_valid | (request_position != 0) | segment_active
+
+The scheduler gives ``segment_busy`` and the base pipeline
+``results_draining``. Synthesis maps the register freely, so it no longer
+holds the complement that release 1.3's spare flop needed. REVISION stays
+0x01, because the function and the register map are release 1.3's. The two
+grades are told apart by part number, not by a register.
+
+The testbench takes the compute period as ``+period_ns``, so the gate-level
+runs at 1.3 GHz use 0.7692 ns and the locked testbench is unchanged.
+
+The grade files and the budgets they select are given in section 10.2. The
+layout scripts of release 1.2 are used with the 1.3 GHz constraints, and
+the floorplan, the west pin table, the macro placement and the spare-cell
+plan (646 spares) are release 1.2's. Three things are new in the flow.
+
+* The setup margin of the tree and global-route repairs is 16 ps
+  (section 10.4).
+* The threshold-swap stage after the tree places SLVT within its bounds
+  (section 10.6).
+* The flow stops when utilization passes 53% after the tree repair and
+  after the global-route repair (section 9.1).
+
+The hand-off holds one GDS, netlist and SPEF, one Liberty view for SS and
+one for FF, each written in a session of its own corner under the 1.3 GHz
+``func`` constraints, and an SDC for each grade and mode
+(``padauk_lora_func_1300.sdc``, ``padauk_lora_shift_1300.sdc``,
+``padauk_lora_func_1200.sdc`` and ``padauk_lora_shift_1200.sdc``). ``make
+lef-compare`` compares the LEF's pins, pin order and outline with
+``flow/release_1.3_pins.txt``, which ``scripts/lef_pins.py``
+generated from release 1.3's LEF (MD5 ``c7a7392ad780d90d970cf332b3a3f8c7``,
+equal to release 1.2's). The comparison was seen to fail on a LEF with
+``res_valid`` moved by one track (fault ``lef_pin_moved``).
+
+The first placed run at 1.3 GHz (run 28) timed setup at SS on placement
+estimates with ideal clocks. Its ends below 0 ps fell in the groups below,
+beside the worst slack of the same placement at 1.2 GHz.
+
+=======================================  ================  ==========  ==========
+Group                                    Ends below 0 ps   Worst at    Worst at
+                                         at 1.3 GHz        1.3 GHz     1.2 GHz
+=======================================  ================  ==========  ==========
+Column stages                            9                 -41.1 ps    +23.0 ps
+Control                                  11                -69.0 ps    -4.9 ps
+Ports and SRAM access                    0
+=======================================  ================  ==========  ==========
+
+At 1.3 GHz the worst column-stage end is reached from
+``activations.operand_copy_1[0][30]`` to
+``columns[0].dot.exponent_2[3][3]``, and the worst control end from
+``activations.read_request`` to ``activations.ring_full``. The port figures
+at ideal clocks mean little, because the port budgets count from the mean
+arrival of the built tree.
+
+The first whole layout and sign-off (run 29) gave the flow figures below.
+The tree and global-route figures are estimates, and those after the ECO
+stage's repair on the routed block are the flow's own on extracted
+parasitics.
+
+==================================================  ==============================
+Figure                                              Run 29
+==================================================  ==============================
+Setup at SS after the tree repair                   +20.0 ps
+Hold at SS and FF after the tree repair             +14.0 ps, +3.7 ps
+Setup at SS at global route                         +16.3 ps
+Hold at FF at global route, before its repair       -6.2 ps
+Setup, hold SS, hold FF after the ECO repair        +4.6 ps, +25.0 ps, +12.1 ps
+Cells added by the ECO repair                       24 (22 hold buffers, 2 port
+                                                    buffers)
+Utilization                                         52.78%
+SLVT share                                          0%
+==================================================  ==============================
+
+Sign-off read the same layout at both grades as follows.
+
+==================================  ==================  ==================
+Figure                              1.3 GHz             1.2 GHz
+==================================  ==================  ==================
+Setup at SS, ``base_valid``         +3.9 ps             +27.0 ps
+Output setup at SS                  +78.4 ps            +101.5 ps
+Hold at SS                          +23.4 ps            +23.4 ps
+Hold at FF                          +11.7 ps            +11.7 ps
+Hold at FF, ``base_valid`` group    +13.1 to +18.3 ps   +13.1 to +18.3 ps
+==================================  ==================  ==================
+
+At 1.3 GHz the worst setup path runs from ``base_valid`` to
+``base.beat_count[4]``, the worst output is ``res_data[15]``, and the worst
+register-to-register end in sign-off's report keeps +49.1 ps
+(``columns[2].dot.shift_4[14][0]`` to ``columns[2].dot.level_sum_5[2][11]``).
+Section 10.2 gives the cause of ``base_valid``'s thin setup.
+
+The pin placer of run 29 had moved 249 pins on the south and east edges,
+so from run 30 every signal pin is fixed where release 1.3's LEF has it
+(``flow/pins.tcl`` reads ``flow/release_1.3_pins.txt``), and from run 31
+the scan chain stitch leaves the scan pins there too. Run 32 then missed
+the hold goal by 0.9 ps on activation input ports at FF, which the
+routed-block repair had read 2.8 ps better in its session with both
+corners loaded, so that repair now aims hold at 15 ps (``ECO_HOLD_MARGIN``).
+Keeping ``base_valid``'s cone out of it was tried and left that group's FF
+hold at +3.1 ps, so its two hold buffers stay. The release layout (run 33,
+routed DEF MD5 ``9621d43501f86512b57385734854fd11``) read as follows at both grades.
+
+==================================  ==================  ==================
+Figure (run 33)                     1.3 GHz             1.2 GHz
+==================================  ==================  ==================
+Setup at SS, ``base_valid``         +10.3 ps            +33.4 ps
+Worst column stage (stage 4)        +49.3 ps            +113.4 ps
+Output setup at SS                  +57.4 ps            +80.5 ps
+Hold at SS, FF                      +35.3 ps, +12.6 ps  +35.3 ps, +12.6 ps
+Hold at FF, ``base_valid`` group    +22.6 ps or more    +22.6 ps or more
+==================================  ==================  ==================
+
+Hold does not depend on the grade, and every register-to-register path
+gains exactly 64.1 ps at 1.2 GHz. The release is signed off at both grades
+in run @@RUN_RELEASE@@ on the same routed DEF.

@@ -100,8 +100,9 @@ export CTS_ARGS = -max_skew 20 \
 
 # Sign-off holds hold to 10 ps, since timing the block flat in a top
 # reads its hold a few ps worse than alone. Routing took up to 5 ps of
-# the margin of the tree stage, and the ECO stage repairs to this margin
-# again on extracted wires, which read about 1.5 ps better than sign-off.
+# the margin of the tree stage. The ECO stage repairs to 15 ps on
+# extracted wires (ECO_HOLD_MARGIN), where port hold read up to 2.8 ps
+# better than sign-off.
 export HOLD_SLACK_MARGIN  = 12
 
 # Setup is repaired to an effective period of 753 ps at the estimates

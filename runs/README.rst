@@ -271,6 +271,61 @@ tracks, and DRC counts the violations that sign-off judges.
      - 0
      - 0
      - 9,880 um2, 53.0%
+   * - 28
+     - ``5698394``
+     - detailed placement at 1.3 GHz, failing paths by group
+     - -69.0 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 55,945 cells
+   * - 29
+     - ``26bc0e9``
+     - routed block, sign-off timing at both grades
+     - +3.9
+     - 0.00
+     - +11.7 (FF)
+     - 0
+     - n/a
+     - 52.78%
+   * - 30
+     - ``f0c8464``
+     - routed block, pins fixed but for scan
+     - +8.7 (flow)
+     - 0.00
+     - +12.1 (FF, flow)
+     - 0
+     - n/a
+     - 52.68%
+   * - 31
+     - ``f0c8464``
+     - routed block, every pin as release 1.3 (scan stitch of
+       ``66383a8``)
+     - +12.1 (flow)
+     - 0.00
+     - +11.9 (FF, flow)
+     - 0
+     - n/a
+     - 52.61%
+   * - 32
+     - ``66383a8``
+     - sign-off at both grades, SIGNOFF FAIL on the hold goal
+     - +8.6
+     - 0.00
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 9,714 um2, 52.61%
+   * - 33
+     - ``04726e6``
+     - sign-off at both grades, SIGNOFF PASS
+     - +10.3
+     - 0.00
+     - +12.6 (FF)
+     - 0
+     - 0
+     - 9,739 um2, 52.67%
 
 The records are listed below.
 
@@ -304,9 +359,14 @@ Record                                Decision
 ``25_signoff.rst``                    release 1.3 figures beside 1.2's, recorded
 ``26_release.rst``                    release 1.3, views read back, LEF and SDC as 1.2's
 ``27_release_12_check.rst``           release 1.2 signed off at release 1.3's commit
+``28_first_placement_1300.rst``       failing paths by group, margin from the effective period
+``29_first_layout_1300.rst``          repair closes 1.3 GHz, pins moved, swap trial
+``30_pins_held.rst``                  every pin fixed from release 1.3's LEF
+``32_signoff_hold.rst``               port hold read worse at sign-off, margin 15 ps
+``33_signoff.rst``                    release 1.4 at both grades, recorded
 ====================================  ==========================================
 
 ``signoff.csv`` is written by the sign-off command with ``--record`` (run
-20 for ``padauk_lora``, run 25 for ``padauk_lora_eco``) and holds the
-figures that later whole runs are compared with. The rows of release
-1.1's ECO configuration stand at its commit.
+33 for ``padauk_lora_1300`` and ``padauk_lora``) and holds the figures
+that later whole runs are compared with. The rows of releases 1.1 and
+1.3's ECO configurations stand at their commits.
