@@ -309,22 +309,19 @@ and result ports, 28 ps less on the weight ports and 25 ps less on the
 activation ports and the ``clk`` scan ports. Release 1.4's setup slacks at
 SS at 1.3 GHz are read against both sets of budgets below.
 
-=========================  ==========  ======================  ==========  ======================
-Ports                      Scaled      Slack                   1.2 GHz     Slack
-                           budget                              budget
-=========================  ==========  ======================  ==========  ======================
-``base_*`` inputs          499 ps      +10.3 ps     540 ps      -30.7 ps
-Outputs to the engine      499 ps      +57.4 ps   540 ps      +16.4 ps
-``wt_*``                   347 ps      +80.5 ps (input), +179.4 ps (output)       375 ps      +52.5 ps (input), +151.4 ps (output)
-``act_*``                  308 ps      +126.2 ps (input), +224.8 ps (output)      333 ps      +101.2 ps (input), +199.8 ps (output)
-=========================  ==========  ======================  ==========  ======================
+========================  =======  =============  =============  =======  =============  =============
+Ports                     Scaled   Input slack    Output slack   1.2 GHz  Input slack    Output slack
+                          budget                                 budget
+========================  =======  =============  =============  =======  =============  =============
+``base_*``, ``res_*``     499 ps   +10.3 ps       +57.4 ps       540 ps   -30.7 ps       +16.4 ps
+``wt_*``                  347 ps   +80.5 ps       +179.4 ps      375 ps   +52.5 ps       +151.4 ps
+``act_*``                 308 ps   +126.2 ps      +224.8 ps      333 ps   +101.2 ps      +199.8 ps
+========================  =======  =============  =============  =======  =============  =============
 
-The base input slack is that of ``base_valid``, which would read about
-41 ps worse against 540 ps than against 499 ps. On the first whole layout
-(run 29) it read +3.9 ps against the scaled budget and -37.1 ps against
-540 ps, and the worst output read +78.4 ps and +37.4 ps. Where a slack
-against the 1.2 GHz budgets is negative, the 1.3 GHz part needs
-neighbours that meet the scaled budgets.
+The slacks are those of the release layout at 1.3 GHz (run 33). The base
+input slack is that of ``base_valid``, and the other base inputs end at
+port registers with more. Where a slack against the 1.2 GHz budgets is
+negative, the 1.3 GHz part needs neighbours that meet the scaled budgets.
 
 ``base_valid`` is the one base input that reaches logic rather than a
 port register, because the pass beat counter must see it in the cycle in
@@ -332,9 +329,9 @@ which it arrives. It kept +38.8 ps at SS against its budget in release 1.2
 (run 20) and +36.4 ps in release 1.3 (run 25), on the same path with the
 same delays. Sign-off refers the base input delays to a register near the
 mean clock arrival, and on release 1.3's layout it takes one clocked
-2.4 ps later. On release 1.4's first whole layout (run 29) it keeps
-+3.9 ps at 1.3 GHz and +27.0 ps at 1.2 GHz, because two hold buffers that
-FF hold needs lie on the path. The window of section 5.4 bounds how late
+2.4 ps later. On release 1.4's layout (run 33) it keeps +10.3 ps at
+1.3 GHz and +33.4 ps at 1.2 GHz, because two hold buffers that FF hold
+needs lie on the path. The window of section 5.4 bounds how late
 or early the engine's clock may arrive against each instance's port
 registers.
 
@@ -396,8 +393,7 @@ flat in a top than when it is timed alone (4 to 6 ps have been seen,
 though no run of this block has measured it). Sign-off therefore holds
 hold to at least 10 ps at SS and FF, as a goal of the block's
 configuration. The worst hold of runs 20 and 25 is +11.0 ps at FF, and
-that of release 1.4's first whole layout +11.7 ps at FF at both grades
-(run 29). A hold failure inside an instance that is deeper than this
+that of release 1.4 +12.6 ps at FF at both grades (run 33). A hold failure inside an instance that is deeper than this
 margin points at the clock that the top level delivers to the ``clk`` pin.
 
 Each Liberty view is written in a session that loads its own corner alone,
@@ -442,15 +438,14 @@ that grade's sign-off (``make engine-window-1300`` and ``make
 engine-window-1200``). A top level that takes release 1.4 must use the
 window of its grade, as listed below.
 
-=======  ===========================  ==========================
-Grade    Window at SS (at FF)         Sign-off run
-=======  ===========================  ==========================
-1.3 GHz  -23.3 ps to +10.3 ps at SS (-14.5 ps to +6.4 ps at FF)       @@RUN_RELEASE@@
-1.2 GHz  -23.3 ps to +33.4 ps at SS (-14.5 ps to +20.8 ps at FF)       @@RUN_RELEASE@@
-=======  ===========================  ==========================
+=======  =====================  =====================  ==============
+Grade    Window at SS           Window at FF           Sign-off run
+=======  =====================  =====================  ==============
+1.3 GHz  -23.3 to +10.3 ps      -14.5 to +6.4 ps       33
+1.2 GHz  -23.3 to +33.4 ps      -14.5 to +20.8 ps      33
+=======  =====================  =====================  ==============
 
-At 1.3 GHz the late side can be no wider than ``base_valid``'s setup slack
-at SS, which was +3.9 ps on the first whole layout (run 29).
+At 1.3 GHz the late side is ``base_valid``'s setup slack at SS.
 
 6 Power
 =======
@@ -489,12 +484,13 @@ powers scaled with the clock (4.34, 2.17 and 0.87 mW) and the activity of
 the workload run at the 1.3 GHz period. The drops and the share left to
 the top level, 2% less the block's drop on each rail, are listed below.
 
-=======  =====================  ==========================
-Grade    Block's drop           Left to the top level
-=======  =====================  ==========================
-1.3 GHz  1.37% (9.6 mV, worst rail)            0.63%
-1.2 GHz  1.27% (8.9 mV, worst rail)            0.73%
-=======  =====================  ==========================
+=======  ==============================  ======================
+Grade    Block's drop, worst rail (run   Left to the top level
+         33)
+=======  ==============================  ======================
+1.3 GHz  1.37% (9.6 mV)                  0.63%
+1.2 GHz  1.27% (8.9 mV)                  0.73%
+=======  ==============================  ======================
 
 A top level that builds the 1.3 GHz part must meet the 1.3 GHz share.
 
@@ -517,9 +513,11 @@ that.
 =======  ==================  ====================  ======================
 Grade    Power at TT         Leakage at TT         Current on each rail
 =======  ==================  ====================  ======================
-1.3 GHz  97.06 mW      0.919 mW      139 mA
-1.2 GHz  89.60 mW      0.919 mW      128 mA
+1.3 GHz  97.06 mW            0.919 mW              139 mA
+1.2 GHz  89.60 mW            0.919 mW              128 mA
 =======  ==================  ====================  ======================
 
-The threshold-swap stage of the layout reports leakage at SS and FF before
-and after its swaps (specification, section 10.6).
+These are run 33's figures. The threshold-swap stage reports leakage at
+SS and FF before and after its swaps (specification, section 10.6), and
+the release layout holds no SLVT cell, so both are those of the LVT and
+RVT layout.

@@ -448,7 +448,8 @@ repair therefore aims at the same effective period (section 10.4), and the
 flow stops when utilization, counted as above, passes 53% after the tree
 repair or after the global-route repair (``flow/utilization_gate.tcl``). BUSY's
 register in the RTL adds 2 to 3 um2 (DR-42). The first whole layout of
-release 1.4 measures 52.78% in the flow (run 29).
+release 1.4 measures 52.78% in the flow (run 29), and the release
+layout 52.67% (run 33).
 
 9.2 Regions
 -----------
@@ -1170,10 +1171,10 @@ Release  Commit             Layout
 1.3      ``41b7dee``        BUSY and REVISION as a metal-only change on 1.2's
                             routed block (section 14.1), routed DEF MD5
                             ``dd180ec1d84fe364bde02751285e1d9a`` (runs 25 and 26)
-1.4      ``@@COMMIT_14@@``  1.3's function laid out again for 1.3 GHz on 1.3's
+1.4      ``8fec3af``        1.3's function laid out again for 1.3 GHz on 1.3's
                             outline and pins, signed off at 1.3 and 1.2 GHz
                             (section 14.2), routed DEF MD5 ``9621d43501f86512b57385734854fd11``
-                            (run @@RUN_RELEASE@@)
+                            (run 34)
 =======  =================  ======================================================
 
 Release 1.1 kept 1.0's RTL, scripts and settings and applied its RTL and
@@ -1492,4 +1493,4 @@ Hold at FF, ``base_valid`` group    +22.6 ps or more    +22.6 ps or more
 
 Hold does not depend on the grade, and every register-to-register path
 gains exactly 64.1 ps at 1.2 GHz. The release is signed off at both grades
-in run @@RUN_RELEASE@@ on the same routed DEF.
+in run 34 on the same routed DEF.

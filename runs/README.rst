@@ -326,6 +326,16 @@ tracks, and DRC counts the violations that sign-off judges.
      - 0
      - 0
      - 9,739 um2, 52.67%
+   * - 34
+     - ``8fec3af``
+     - release 1.4 from a clean checkout, SIGNOFF PASS with the release
+       bars at both grades
+     - +10.3
+     - 0.00
+     - +12.6 (FF)
+     - 0
+     - 0
+     - 9,739 um2, 52.67%
 
 The records are listed below.
 
@@ -364,6 +374,7 @@ Record                                Decision
 ``30_pins_held.rst``                  every pin fixed from release 1.3's LEF
 ``32_signoff_hold.rst``               port hold read worse at sign-off, margin 15 ps
 ``33_signoff.rst``                    release 1.4 at both grades, recorded
+``34_release.rst``                    release 1.4, views read back, LEF as 1.3's
 ====================================  ==========================================
 
 ``signoff.csv`` is written by the sign-off command with ``--record`` (run
