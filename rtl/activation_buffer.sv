@@ -184,12 +184,14 @@ module activation_buffer #(
         assign bank_address = bank_write ? write_pointer[7:0] : read_pointer[7:0];
 
         sram_256x128 ring (
-            .clk   (clk),
-            .ce    (bank_read | bank_write),
-            .we    (bank_write),
-            .addr  (bank_address),
-            .wdata (head_data),
-            .rdata (ring_data[bank])
+            .clk     (clk),
+            .rst     (rst),
+            .scan_en (scan_en),
+            .ce      (bank_read | bank_write),
+            .we      (bank_write),
+            .addr    (bank_address),
+            .wdata   (head_data),
+            .rdata   (ring_data[bank])
         );
     end
 

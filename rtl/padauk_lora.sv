@@ -416,6 +416,7 @@ module padauk_lora #(
     ) partials (
         .clk                  (clk),
         .rst                  (rst),
+        .scan_en              (scan_en),
         .valid_8              (valid_8),
         .tag_8                (tag_8),
         .base_lanes_8         (base_lanes_8),

@@ -9,6 +9,7 @@ module partial_control #(
 ) (
     input  logic                           clk,
     input  logic                           rst,
+    input  logic                           scan_en,
 
     // adders
     input  logic                           valid_8,
@@ -117,26 +118,44 @@ module partial_control #(
         assign rank = {lane, tag[TAG_GROUP +: 2]};
         assign down = valid_12[column] & !tag[TAG_UP];
 
+        // one gate for each slot and each save word
         for (genvar slot = 0; slot < SLOTS; slot++) begin : slots
             logic selected;
+            logic slot_clk;
 
             assign selected = SLOT_BITS'({tag[TAG_LANE] & (LANES == 2), tag[TAG_GROUP +: 2]}) == SLOT_BITS'(slot);
 
-            always_ff @(posedge clk) begin
-                if (down & selected) begin
-                    accumulator_12[column][slot] <= sum;
-                end
+            clock_gate slot_gate (
+                .clk         (clk),
+                .enable      ((down & selected) | rst),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clk)
+            );
+
+            always_ff @(posedge slot_clk) begin
+                accumulator_12[column][slot] <= sum;
             end
         end
+
+        logic capture;
+
+        assign capture = down & tag[TAG_LAST] & tag[TAG_CAPTURE];
 
         for (genvar lane_index = 0; lane_index < LANES; lane_index++) begin : capture_lanes
             for (genvar group = 0; group < 4; group++) begin : capture_groups
                 localparam int RANK = 4 * (column * LANES + lane_index) + group;
 
-                always_ff @(posedge clk) begin
-                    if (down & tag[TAG_LAST] & tag[TAG_CAPTURE] & (rank == 4'(RANK))) begin
-                        save_12[RANK] <= sum;
-                    end
+                logic save_clk;
+
+                clock_gate save_gate (
+                    .clk         (clk),
+                    .enable      ((capture & (rank == 4'(RANK))) | rst),
+                    .test_enable (scan_en),
+                    .gated_clk   (save_clk)
+                );
+
+                always_ff @(posedge save_clk) begin
+                    save_12[RANK] <= sum;
                 end
             end
         end
@@ -178,6 +197,7 @@ module partial_control #(
     // requantizer's first stage
     logic        feed_valid;
     logic [31:0] feed_value;
+    logic        feed_clk;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -187,10 +207,15 @@ module partial_control #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (feed) begin
-            feed_value <= save_12[feed_index];
-        end
+    clock_gate feed_gate (
+        .clk         (clk),
+        .enable      (feed | rst),
+        .test_enable (scan_en),
+        .gated_clk   (feed_clk)
+    );
+
+    always_ff @(posedge feed_clk) begin
+        feed_value <= save_12[feed_index];
     end
 
     requantizer requant (
@@ -208,10 +233,17 @@ module partial_control #(
     // becomes a select at a negative offset in the flattened netlist, and
     // the simulator reads that select without its shift.
     for (genvar code = 0; code < 16; code++) begin : collect_codes
-        always_ff @(posedge clk) begin
-            if (requant_valid & (collect_index == 4'(code))) begin
-                collect[8*code +: 8] <= requant_code;
-            end
+        logic code_clk;
+
+        clock_gate code_gate (
+            .clk         (clk),
+            .enable      ((requant_valid & (collect_index == 4'(code))) | rst),
+            .test_enable (scan_en),
+            .gated_clk   (code_clk)
+        );
+
+        always_ff @(posedge code_clk) begin
+            collect[8*code +: 8] <= requant_code;
         end
     end
 
@@ -295,12 +327,14 @@ module partial_control #(
     end
 
     sram_128x64 store (
-        .clk   (clk),
-        .ce    (request_ce),
-        .we    (request_we),
-        .addr  (request_address),
-        .wdata (request_wdata),
-        .rdata (store_rdata)
+        .clk     (clk),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .ce      (request_ce),
+        .we      (request_we),
+        .addr    (request_address),
+        .wdata   (request_wdata),
+        .rdata   (store_rdata)
     );
 
     always_ff @(posedge clk) begin
@@ -412,20 +446,59 @@ module partial_control #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (return_restore) begin
-            restore_9[{return_word, 1'b0}] <= store_rdata[31:0];
-            restore_9[{return_word, 1'b1}] <= store_rdata[63:32];
+    // restore bank, one gate for each word pair
+    for (genvar word = 0; word < 8; word++) begin : restore_words
+        logic word_clk;
+
+        clock_gate word_gate (
+            .clk         (clk),
+            .enable      ((return_restore & (return_word == 3'(word))) | rst),
+            .test_enable (scan_en),
+            .gated_clk   (word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+            restore_9[2*word]     <= store_rdata[31:0];
+            restore_9[2*word + 1] <= store_rdata[63:32];
         end
-        if (return_preload & !return_word[0]) begin
-            intermediate_next[63:0] <= store_rdata;
-        end
-        if (return_preload & return_word[0]) begin
-            intermediate_next[127:64] <= store_rdata;
-        end
-        if (intermediate_swap) begin
-            intermediate_current <= intermediate_next;
-        end
+    end
+
+    // intermediate halves and swap
+    logic next_low_clk;
+    logic next_high_clk;
+    logic current_clk;
+
+    clock_gate next_low_gate (
+        .clk         (clk),
+        .enable      ((return_preload & !return_word[0]) | rst),
+        .test_enable (scan_en),
+        .gated_clk   (next_low_clk)
+    );
+
+    clock_gate next_high_gate (
+        .clk         (clk),
+        .enable      ((return_preload & return_word[0]) | rst),
+        .test_enable (scan_en),
+        .gated_clk   (next_high_clk)
+    );
+
+    clock_gate current_gate (
+        .clk         (clk),
+        .enable      (intermediate_swap | rst),
+        .test_enable (scan_en),
+        .gated_clk   (current_clk)
+    );
+
+    always_ff @(posedge next_low_clk) begin
+        intermediate_next[63:0] <= store_rdata;
+    end
+
+    always_ff @(posedge next_high_clk) begin
+        intermediate_next[127:64] <= store_rdata;
+    end
+
+    always_ff @(posedge current_clk) begin
+        intermediate_current <= intermediate_next;
     end
 
     // The bank is written back before the next pass captures into it

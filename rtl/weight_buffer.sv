@@ -151,12 +151,14 @@ module weight_buffer #(
             assign bank_address = bank_write ? fill_beat[8:1] : read_address;
 
             sram_256x256 bank (
-                .clk   (clk),
-                .ce    (bank_read | bank_write),
-                .we    (bank_write),
-                .addr  (bank_address),
-                .wdata (fill_data),
-                .rdata (read_data[half][pair])
+                .clk     (clk),
+                .rst     (rst),
+                .scan_en (scan_en),
+                .ce      (bank_read | bank_write),
+                .we      (bank_write),
+                .addr    (bank_address),
+                .wdata   (fill_data),
+                .rdata   (read_data[half][pair])
             );
 
             // A half is never read and written in one cycle
