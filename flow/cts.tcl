@@ -1,25 +1,45 @@
 # ======================================================================
 # cts.tcl
-# SRAM clock pins held off the register tree
+# SRAM clock gates held off the register tree
 # ======================================================================
 
 # The tree builder gives macros a tree of their own that arrives far
-# ahead of the registers. The SRAM clock pins are taken off the clock
-# here, and post_cts.tcl feeds them from the register tree at the
-# advance that SRAM hold needs.
+# ahead of the registers. Each SRAM is clocked through the clock gate
+# of its wrapper, which stops its clock on the cycles that neither read
+# nor write it. The gate's clock pin is taken off the clock here, and
+# post_cts.tcl feeds it from the register tree at the advance that SRAM
+# hold needs at the SRAM's own pin.
 set block [ord::get_db_block]
 
+proc sram_gate {sram} {
+  set net [[$sram findITerm clk] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match ICG* [[$inst getMaster] getName]]
+          && [[[$inst findITerm CLK] getNet] getName] eq "clk"} {
+        return $inst
+      }
+    }
+  }
+  utl::error FLW 951 "SRAM [$sram getName] is not clocked by a clock gate on the port clk."
+}
+
+# The wrapper's ICGx1 takes about 40 ps to drive an SRAM clock pin at
+# FF, which the chain cannot make up from the far banks. ICGx4 has the
+# same function and pins.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+
 set ::sram_clocks {}
+set ::sram_gates  [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set pin [$inst findITerm clk]
-  set net [$pin getNet]
-  if {$net eq "NULL" || [$net getName] ne "clk"} {
-    utl::error FLW 951 "SRAM [$inst getName] is not clocked from the port clk."
-  }
+  set gate [sram_gate $inst]
+  $gate swapMaster $gate_master
   lappend ::sram_clocks [$inst getName]
-  $pin disconnect
+  dict set ::sram_gates [$inst getName] [$gate getName]
+  [$gate findITerm CLK] disconnect
 }
-puts "SRAM clocks  [llength $::sram_clocks] pins held off the tree"
+puts "SRAM clocks  [llength $::sram_clocks] clock gates held off the tree"

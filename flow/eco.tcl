@@ -54,12 +54,24 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # they are routed; every other net takes the extracted values
 estimate_parasitics -global_routing
 
-# One extraction, read for each corner as the final report reads it.
-# Port budgets count from the extracted tree, as there, and scan_en is
-# left free, as in the flow's repair after the tree.
+# One extraction in OpenROAD with the kit's via resistances, read for
+# each corner. Port budgets count from the extracted tree, as in the
+# final report, and scan_en is left free, as in the flow's repair after
+# the tree.
+set ::eco_extract_script [file join [file dirname [info script]] extract.tcl]
+
 proc eco_extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::eco_spef
+  set def [file rootname $::eco_spef].def
+  write_def $def
+  set ::env(EXTRACT_DEF)  $def
+  set ::env(EXTRACT_SPEF) $::eco_spef
+  file delete -force $::eco_spef
+  exec -ignorestderr openroad -no_splash -threads $::env(NUM_CORES) -exit $::eco_extract_script \
+    >& [file rootname $::eco_spef]_extract.log
+  if {![file exists $::eco_spef]} {
+    error "ECO: the extraction wrote no $::eco_spef (log [file rootname $::eco_spef]_extract.log)"
+  }
+  file delete -force $def
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::eco_spef
   }

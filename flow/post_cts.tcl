@@ -27,11 +27,11 @@ estimate_parasitics -placement
 # SRAM clock branch
 # ======================================================================
 
-# Each SRAM clock pin is fed from the register tree, ahead of every
-# clock gate, so that it arrives this much before the mean register
-# arrival at FF (about 80 ps at SS). The derated SRAM hold and the hold
-# uncertainty need about that much, and the paths into the SRAMs can
-# give it at SS.
+# Each SRAM's clock gate is fed from the register tree, ahead of every
+# other clock gate, so that the SRAM's own clock pin, behind the gate,
+# arrives this much before the mean register arrival at FF (about 80 ps
+# at SS). The derated SRAM hold and the hold uncertainty need about
+# that much, and the paths into the SRAMs can give it at SS.
 set ::sram_advance 50.0
 
 # Clock nets from the root through buffers, ahead of every clock gate
@@ -114,6 +114,7 @@ set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set dbu           [$block getDbUnitsPerMicron]
 set stage_length  80.0
 set stage_delay   25.0
+set gate_delay    15.0
 
 proc place_buffer {buffer x y} {
   set core   [[ord::get_db_block] getCoreArea]
@@ -125,9 +126,10 @@ proc place_buffer {buffer x y} {
 }
 
 # Buffers spaced evenly from (x0, y0) to (x1, y1), across first and
-# then up or down, the last one beside the SRAM, whose clock pin loads
-# 25 fF. The ends lie outside the macros and the crossing runs below
-# the north band, so the vertical leg keeps to a channel.
+# then up or down, the last one beside the SRAM with its clock gate,
+# which drives the SRAM's clock pin (25 fF). The ends lie outside the
+# macros and the crossing runs below the north band, so the vertical
+# leg keeps to a channel.
 proc build_chain {name tap pin master count x0 y0 x1 y1} {
   set block  [ord::get_db_block]
   set across [expr {abs($x1 - $x0)}]
@@ -153,6 +155,7 @@ proc build_chain {name tap pin master count x0 y0 x1 y1} {
     set source $net
   }
   $pin connect $source
+  place_buffer [$pin getInst] $x $y
   return $chain
 }
 
@@ -168,8 +171,8 @@ proc remove_chain {chain pin} {
 set index 0
 foreach name $::sram_clocks {
   set sram  [$block findInst $name]
-  set pin   [$sram findITerm clk]
-  set box   [$pin getBBox]
+  set pin   [[$block findInst [dict get $::sram_gates $name]] findITerm CLK]
+  set box   [[$sram findITerm clk] getBBox]
   set mbox  [$sram getBBox]
   set stem  sram_clock_$index
 
@@ -190,7 +193,7 @@ foreach name $::sram_clocks {
     set location [$driver getBBox]
     set distance [expr {(abs([$location xMin] - $x) + abs([$location yMin] - $y)) / double($dbu)}]
     set count    [expr {1 + int(ceil($distance / $stage_length))}]
-    set estimate [expr {$arrival + $count * $stage_delay}]
+    set estimate [expr {$arrival + $count * $stage_delay + $gate_delay}]
     lappend ranked [list $tap $driver $count [expr {abs($estimate - $target)}]]
   }
   set ranked [lrange [lsort -real -index 3 $ranked] 0 11]
@@ -200,7 +203,7 @@ foreach name $::sram_clocks {
   foreach candidate $ranked {
     lassign $candidate tap driver count
     set location [$driver getBBox]
-    foreach stages [list [expr {max(2, $count - 1)}] $count [expr {$count + 1}]] {
+    foreach stages [list [expr {max(1, $count - 1)}] $count [expr {$count + 1}]] {
       set chain [build_chain $stem $tap $pin $buffer_master $stages \
         [$location xMin] [$location yMin] $x $y]
       estimate_parasitics -placement
@@ -243,6 +246,34 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
+
+# ======================================================================
+# Clock wiring rule
+# ======================================================================
+
+# The tree builder gives its double-spacing rule to the root nets alone.
+# Every clock net takes it, the gated branches, the SRAM chains and the
+# SRAM gates' outputs too, which lowers the clock's coupling as well as
+# its noise.
+set clock_rule [$block findNonDefaultRule CTS_NDR_0]
+if {$clock_rule eq "NULL"} {
+  utl::error FLW 952 "The tree builder left no non-default rule CTS_NDR_0."
+}
+set ruled 0
+foreach net [$block getNets] {
+  set gated 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gated 1
+    }
+  }
+  if {$gated || [$net getSigType] eq "CLOCK"} {
+    $net setSigType CLOCK
+    $net setNonDefaultRule $clock_rule
+    incr ruled
+  }
+}
+puts "Clock rule   [$clock_rule getName] on $ruled clock nets"
 
 # ======================================================================
 # Reports
