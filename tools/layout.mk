@@ -131,12 +131,16 @@ $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_1_grt.odb build/stamps/route.md5
 # and 35 nets against 1,168 cells and 2,803 nets without it).
 ECO_TCL         ?=
 #
-# Sign-off read the activation ports' hold at FF 2.8 ps worse than this
-# stage's session with both corners loaded (run 32), so the stage
-# repairs hold to 15 ps, against 12 ps at the tree and global route.
+# The stage times the block on an extraction in OpenROAD with the kit's
+# via resistances (flow/extract.tcl), which gave release 1.4's FF hold
+# at the activation ports as sign-off did, where the layout tool's own
+# extraction read it 1.3 ps better. Its two-corner session reads FF hold
+# 0.3 ps better than one corner alone (run 36), so the stage repairs
+# hold to 12 ps: the 10 ps goal and 2 ps for the corners and for the
+# re-routed nets, timed on their global routes during the repair.
 ECO_REPAIR_ARGS ?= -hold_missed_only
-ECO_HOLD_MARGIN ?= 15
-STAMP_eco        = flow/eco.tcl flow/clock_report.tcl $(ECO_TCL) ECO_TCL=$(ECO_TCL) \
+ECO_HOLD_MARGIN ?= 12
+STAMP_eco        = flow/eco.tcl flow/extract.tcl flow/clock_report.tcl $(ECO_TCL) ECO_TCL=$(ECO_TCL) \
                    ECO_REPAIR_ARGS=$(ECO_REPAIR_ARGS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 ECO_FLOW   = $(LAYOUT_LATE) \
   ECO_TCL=$(if $(ECO_TCL),$(abspath $(ECO_TCL))) \
