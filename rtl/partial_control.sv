@@ -118,7 +118,10 @@ module partial_control #(
         assign rank = {lane, tag[TAG_GROUP +: 2]};
         assign down = valid_12[column] & !tag[TAG_UP];
 
-        // one gate for each slot and each save word
+        // The registers behind this unit's gates have no reset, so each
+        // gate takes its load term alone and holds them in reset, as the
+        // multiplexers that it replaces did. One gate for each slot and
+        // each save word.
         for (genvar slot = 0; slot < SLOTS; slot++) begin : slots
             logic selected;
             logic slot_clk;
@@ -127,7 +130,7 @@ module partial_control #(
 
             clock_gate slot_gate (
                 .clk         (clk),
-                .enable      ((down & selected) | rst),
+                .enable      (down & selected),
                 .test_enable (scan_en),
                 .gated_clk   (slot_clk)
             );
@@ -149,7 +152,7 @@ module partial_control #(
 
                 clock_gate save_gate (
                     .clk         (clk),
-                    .enable      ((capture & (rank == 4'(RANK))) | rst),
+                    .enable      (capture & (rank == 4'(RANK))),
                     .test_enable (scan_en),
                     .gated_clk   (save_clk)
                 );
@@ -209,7 +212,7 @@ module partial_control #(
 
     clock_gate feed_gate (
         .clk         (clk),
-        .enable      (feed | rst),
+        .enable      (feed),
         .test_enable (scan_en),
         .gated_clk   (feed_clk)
     );
@@ -237,7 +240,7 @@ module partial_control #(
 
         clock_gate code_gate (
             .clk         (clk),
-            .enable      ((requant_valid & (collect_index == 4'(code))) | rst),
+            .enable      (requant_valid & (collect_index == 4'(code))),
             .test_enable (scan_en),
             .gated_clk   (code_clk)
         );
@@ -452,7 +455,7 @@ module partial_control #(
 
         clock_gate word_gate (
             .clk         (clk),
-            .enable      ((return_restore & (return_word == 3'(word))) | rst),
+            .enable      (return_restore & (return_word == 3'(word))),
             .test_enable (scan_en),
             .gated_clk   (word_clk)
         );
@@ -470,21 +473,21 @@ module partial_control #(
 
     clock_gate next_low_gate (
         .clk         (clk),
-        .enable      ((return_preload & !return_word[0]) | rst),
+        .enable      (return_preload & !return_word[0]),
         .test_enable (scan_en),
         .gated_clk   (next_low_clk)
     );
 
     clock_gate next_high_gate (
         .clk         (clk),
-        .enable      ((return_preload & return_word[0]) | rst),
+        .enable      (return_preload & return_word[0]),
         .test_enable (scan_en),
         .gated_clk   (next_high_clk)
     );
 
     clock_gate current_gate (
         .clk         (clk),
-        .enable      (intermediate_swap | rst),
+        .enable      (intermediate_swap),
         .test_enable (scan_en),
         .gated_clk   (current_clk)
     );

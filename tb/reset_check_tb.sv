@@ -221,8 +221,27 @@ endmodule
 
 module reset_check_gate;
 
+    // Partial control's gates clock registers without a reset and take
+    // their load terms alone, so they are left out. Its SRAM's gate is not.
+    function automatic bit held_in_reset(string path);
+        bit partials = 0;
+        bit store    = 0;
+
+        for (int i = 0; i + 10 <= path.len(); i++) begin
+            partials |= path.substr(i, i + 9) == ".partials.";
+        end
+        for (int i = 0; i + 7 <= path.len(); i++) begin
+            store |= path.substr(i, i + 6) == ".store.";
+        end
+        return partials && !store;
+    endfunction
+
+    bit exempt;
+
+    initial exempt = held_in_reset($sformatf("%m"));
+
     always @(negedge clock_gate.clk) begin
-        if (reset_check_tb.in_reset) begin
+        if (reset_check_tb.in_reset && !exempt) begin
             reset_check_tb.checks++;
             if (clock_gate.enable !== 1'b1) begin
                 $error("reset_check: %m enable is %b during reset", clock_gate.enable);
