@@ -283,3 +283,11 @@ estimate_parasitics -placement
 report_stage_slack 4_cts
 report_clock_arrival 4_cts
 report_sram_hold 4_cts
+
+# ======================================================================
+# Tree stage views
+# ======================================================================
+
+write_def     [file join $::env(RESULTS_DIR) $::env(DESIGN_NAME).cts.def]
+write_verilog [file join $::env(RESULTS_DIR) $::env(DESIGN_NAME).cts.v]
+
