@@ -143,3 +143,41 @@ path-groups:
 	GROUPS_REPORT='$(GROUPS_REPORT)' \
 	laypnr -threads $(CHECK_THREADS) -exit scripts/path_groups.tcl > $(CHECK_DIR)/path_groups.log 2>&1 \
 	  || { grep -v 'STA-1212' $(CHECK_DIR)/path_groups.log | tail -n 30; exit 1; }
+
+# ----------------------------------------------------------------------
+# Clock-gate enables and clock-wire spacing
+# ----------------------------------------------------------------------
+
+GATES_NETLIST ?= build/final/$(DESIGN_TOP).v
+SPACING_DEF   ?= build/final/$(DESIGN_TOP).def
+
+.PHONY: gate-enables clock-spacing
+
+gate-enables:
+	mkdir -p $(CHECK_DIR) $(CHECK_REPORTS)
+	rm -f $(CHECK_REPORTS)/gate_enables.rpt
+	PLATFORM_DIR='$(PLATFORM_DIR)' \
+	GATES_NETLIST='$(GATES_NETLIST)' \
+	GATES_TOP='$(DESIGN_TOP)' \
+	GATES_MACROS='$(DESIGN_MACROS)' \
+	GATES_REPORT=$(CHECK_REPORTS)/gate_enables.rpt \
+	sta -no_splash -exit scripts/gate_enables.tcl > $(CHECK_DIR)/gate_enables.log 2>&1 \
+	  || { grep -v 'STA-1212' $(CHECK_DIR)/gate_enables.log | tail -n 30; echo "FAIL gate-enables"; exit 1; }
+	@grep -q '^PASS' $(CHECK_REPORTS)/gate_enables.rpt \
+	  || { echo "FAIL gate-enables: no verdict in $(CHECK_REPORTS)/gate_enables.rpt"; exit 1; }
+	cat $(CHECK_REPORTS)/gate_enables.rpt
+
+clock-spacing:
+	mkdir -p $(CHECK_REPORTS)
+	PLATFORM_DIR='$(PLATFORM_DIR)' python3 scripts/clock_spacing.py $(SPACING_DEF) \
+	  --report $(CHECK_REPORTS)/clock_spacing.rpt
+
+# ----------------------------------------------------------------------
+# Power by class and unit
+# ----------------------------------------------------------------------
+
+.PHONY: $(GRADES:%=power-breakdown-%)
+$(GRADES:%=power-breakdown-%): power-breakdown-%:
+	mkdir -p build/reports/$*
+	python3 scripts/power_breakdown.py build/signoff-$* --period-ns $(GRADE_PERIOD_$*) \
+	  --output build/reports/$*/power_breakdown.rpt
