@@ -38,6 +38,8 @@ FORCE:
 # files are the grade file followed by the mode's file, and the 1.2 GHz
 # files are the mode's file alone.
 GRADES      := 1300 1200
+GRADE_PERIOD_1300 := 0.7692
+GRADE_PERIOD_1200 := 0.8333
 GRADE_MODES := func shift
 GRADE_SDCS  := $(foreach grade,$(GRADES),$(GRADE_MODES:%=build/constraints/%_$(grade).sdc))
 
@@ -61,8 +63,10 @@ VIEWS_LIBERTY_MODE = func_1300
 include tools/synthesis.mk
 include tools/simulation.mk
 include tools/equivalence.mk
+include tools/rtl_equivalence.mk
 include tools/layout.mk
 include tools/checks.mk
+include tools/flow_power.mk
 
 # The generated constraints are written before the steps that read them
 $(SYNTH_NETLIST): $(GRADE_SDCS)
@@ -117,10 +121,15 @@ signoff-ci:
 # own checks, at each grade where the grade matters and once where it
 # does not. The checks run after the command, also when it fails, and
 # every result is listed.
-SIGNOFF_FULL_CORES ?= 7
+SIGNOFF_FULL_CORES ?= 6
 SIGNOFF_FLAGS      ?=
 OWN_CHECKS         := floorplan-check scan-shift reset-check utilization slvt-share lef-compare \
-                      $(GRADES:%=stage-slack-%) $(GRADES:%=engine-window-%)
+                      gate-enables clock-spacing rtl-equiv \
+                      $(GRADES:%=stage-slack-%) $(GRADES:%=engine-window-%) $(GRADES:%=power-breakdown-%)
+
+# The flow's power reports after the tree and on the routed block each
+# simulate the workload on their netlist, on one thread, beside sign-off
+STAGE_POWER := power-cts power-route
 
 .PHONY: signoff release
 signoff:
@@ -131,13 +140,20 @@ signoff:
 	  signoff run $$config -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_FLAGS) --out build/signoff-$$grade \
 	    > build/signoff-$$grade.log 2>&1 & \
 	done; \
-	for grade in $(GRADES); do \
+	for stage in $(STAGE_POWER); do \
+	  $(MAKE) --no-print-directory $$stage POWER_THREADS=2 > build/$$stage.log 2>&1 & \
+	done; \
+	for job in $(GRADES) $(STAGE_POWER); do \
 	  wait -n || status=1; \
 	done; \
 	for grade in $(GRADES); do \
 	  echo "==== sign-off at $$grade MHz"; \
 	  cat build/signoff-$$grade.log; \
 	  tail -n 1 build/signoff-$$grade.log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
+	for stage in $(STAGE_POWER); do \
+	  echo "==== $$stage"; \
+	  tail -n 40 build/$$stage.log; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  echo "==== $$check"; \
@@ -210,7 +226,12 @@ $(GRADES:%=signoff-ci-%): signoff-ci-%:
 # earlier ones. The flow runs through global placement with the 1.3 GHz
 # constraints, and the early check reads the 1.3 GHz configuration.
 CI_STAGES := model-tests unit bench-two-columns reset-check signoff-ci-1300 signoff-ci-1200 \
-             synth place floorplan-check scan-shift equiv early
+             synth place floorplan-check scan-shift gate-enables-placed equiv early
+
+# Clock-gate enables of the placed netlist
+.PHONY: gate-enables-placed
+gate-enables-placed:
+	$(MAKE) --no-print-directory gate-enables GATES_NETLIST=build/place/$(DESIGN_TOP).place.v
 
 .PHONY: ci test
 ci:

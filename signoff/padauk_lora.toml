@@ -21,6 +21,10 @@ gds   = "build/final/padauk_lora.gds"
 figure = "hold_slack_ns"
 min    = 0.010
 
+# Power on the workload at TT at 1.2 GHz, recorded beside the 1.3 GHz goal
+[[goal]]
+figure = "power_mw"
+
 # ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------

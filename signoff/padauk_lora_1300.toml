@@ -24,6 +24,16 @@ gds   = "build/final/padauk_lora.gds"
 figure = "hold_slack_ns"
 min    = 0.010
 
+# Power on the workload at TT, 7% below release 1.4's 97.06 mW, with the
+# SRAM estimates that sign-off adds (22.6 mW) kept in the figure
+[[goal]]
+figure = "power_mw"
+max    = 90.2
+
+[[goal]]
+figure = "leakage_power_mw"
+max    = 0.95
+
 # ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
@@ -263,6 +273,42 @@ build   = "python3 tests/faults/move_lef_pin.py build/views/padauk_lora.lef buil
 command = "make lef-compare"
 says    = "moved        res_valid"
 needs   = ["build/views/padauk_lora.lef"]
+
+# unit bench of the SRAM clock gates: the 256x256 gate always enabled,
+# which only the count of macro clock edges finds
+[[fault]]
+name    = "sram_gate_enable_high"
+patch   = "tests/faults/sram_gate_enable_high.patch"
+command = "make unit UNIT_BENCHES=tb/unit/sram_gates_tb.sv || { grep '^FAIL  sram_' build/unit/sram_gates_tb.log | tail -n 2; exit 1; }"
+says    = "FAIL  sram_256x256:"
+needs   = []
+
+# unit bench of the SRAM clock gates: the 128x64 gate without its write
+# term
+[[fault]]
+name    = "sram_gate_term_deleted"
+patch   = "tests/faults/sram_gate_term_deleted.patch"
+command = "make unit UNIT_BENCHES=tb/unit/sram_gates_tb.sv || { grep '^FAIL  sram_' build/unit/sram_gates_tb.log | tail -n 2; exit 1; }"
+says    = "FAIL  sram_128x64:"
+needs   = []
+
+# gate-enables: the enable of the base port gate fed from the port
+# base_valid in the routed netlist
+[[fault]]
+name    = "gate_enable_port"
+build   = "python3 tests/faults/gate_enable_port.py build/final/padauk_lora.v build/final/padauk_lora.v"
+command = "make gate-enables"
+says    = "enable reaches input base_valid"
+needs   = ["build/final/padauk_lora.v"]
+
+# clock-spacing: one clock net of the routed DEF without its non-default
+# rule
+[[fault]]
+name    = "clock_rule_off"
+build   = "python3 tests/faults/clock_rule_off.py build/final/padauk_lora.def build/final/rule_off.def && mv build/final/rule_off.def build/final/padauk_lora.def"
+command = "make clock-spacing"
+says    = "have no non-default rule"
+needs   = ["build/final/padauk_lora.def"]
 
 # engine-window: run 20's port slacks with base_valid 4 ps short of setup
 # at SS, which leave the engine's clock no lateness. The command writes
