@@ -49,9 +49,11 @@ module partial_control #(
     localparam int TAG_FINAL   = 9;
     localparam int TAG_TOKEN   = 10;
 
-    logic [31:0] accumulator_12 [COLUMNS][SLOTS];
-    logic [31:0] save_12 [16];
-    logic [31:0] restore_9 [16];
+    // Packed, because words of one array load on different gated clocks,
+    // which a memory cannot have
+    logic [COLUMNS-1:0][SLOTS-1:0][31:0] accumulator_12;
+    logic [15:0][31:0]                   save_12;
+    logic [15:0][31:0]                   restore_9;
 
     // ==================================================================
     // Second operand, stage 9
