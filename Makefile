@@ -161,9 +161,12 @@ signoff:
 	done; \
 	exit $$status
 
-# The release bars: nothing may be open
+# The release bars: nothing may be open. RELEASE_FLAGS=--record renews
+# runs/signoff.csv from the release run itself.
+RELEASE_FLAGS ?=
+
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release $(RELEASE_FLAGS)"
 
 # ----------------------------------------------------------------------
 # Hand-off
