@@ -21,8 +21,10 @@ block of release 1.0 (commit ``5916162``), DR-26 to DR-31 those found
 in the plan of release 1.2, the new layout with the west pin plan, spare
 cells and margins, and DR-32 to DR-37 those found in the plan of release
 1.3, the metal-only change that adds BUSY and REVISION on the spares.
-DR-38 onward are the findings in the plan of release 1.4, the layout of
-release 1.3's function at 1.3 GHz on the same outline. A case is serious
+DR-38 to DR-45 are the findings in the plan of release 1.4, the layout of
+release 1.3's function at 1.3 GHz on the same outline, and DR-46 onward
+those in the plan of release 1.5, the power recovery on release 1.4's
+function. A case is serious
 where it gives a wrong result, a stall or a missed target, and lesser
 otherwise. A row is closed when the test or run named in it has passed on
 the design as it stands, and the status names that run.
@@ -510,3 +512,96 @@ The findings are listed in the following table.
        testbench unchanged.
      - gate-level simulation of the 1.3 GHz sign-off (run 33)
      - closed, run 33
+   * - DR-46
+     - A gate on the stage-0 base register would take its enable from the
+       ``base_valid`` port, whose path has about +10 ps at 1.3 GHz. A
+       gate's clock leads its registers by its subtree's delay, so setup
+       and the late side of the engine clock window would fail.
+     - serious
+     - No gate enable of release 1.5 has a primary input in its fan-in,
+       and the gated groups are all inside partial control and the SRAM
+       wrappers (specification, section 3.2). ``make gate-enables`` lists
+       every gate's enable fan-in on the routed netlist and fails on any
+       input but the two activation entry gates of release 1.0.
+     - ``make gate-enables``, seen to fail on the base port gate fed from
+       ``base_valid`` (fault ``gate_enable_port``), and the engine window
+       at both grades (RUNREF)
+     - STATUS
+   * - DR-47
+     - A placement power report has no tree and no hold repair, so it
+       cannot judge clock gates, the tree or the hold repair.
+     - serious
+     - Each change is judged where it shows: gates and the tree on the
+       flow's power report after the tree (``make power-cts``), hold
+       repair on the routed database (``make power-route``), each on the
+       workload simulated on that stage's netlist. Centring the gates on
+       their registers was reported at placement and after the tree
+       (run 41).
+     - ``make power-place`` and ``make power-cts`` with and without the
+       gate centring (run 41)
+     - STATUS
+   * - DR-48
+     - No planned check fails on an enable that misses a load term, since
+       an enable held high changes no result and a missing term may show
+       only on rare traffic.
+     - serious
+     - The RTL is proved equal to release 1.4's with each library clock
+       gate taken as a load enable (``make rtl-equiv``). The proof fails on
+       a weight bank's gate without its write term and on partial
+       control's feed gate held high (``make rtl-equiv-fault``). The SRAM
+       wrappers' unit bench counts each macro's clock edges against
+       ``ce``, ``scan_en`` and ``rst``.
+     - ``make rtl-equiv``, ``make rtl-equiv-fault`` with both patches,
+       faults ``sram_gate_enable_high`` and ``sram_gate_term_deleted``
+       (RUNREF)
+     - STATUS
+   * - DR-49
+     - The columns already sit behind gates that the workload keeps open,
+       so the pool for new register gates is the roughly 3,000 registers
+       outside them.
+     - lesser
+     - Partial control's 2,230 registers, of which 3.4% load on a cycle,
+       are gated in 60 groups. The AHB-Lite registers (354, 0.48 mW) are
+       left ungated (run 35).
+     - power breakdown of release 1.4 (run 35)
+     - closed, run 35
+   * - DR-50
+     - The macros' views charge each clock edge whatever their enable, so
+       their power moves only with their clocks.
+     - lesser
+     - Each SRAM wrapper gates its macro's clock on ``ce``.
+     - macro power by class on the routed block (RUNREF)
+     - STATUS
+   * - DR-51
+     - Forcing idle operands to zero would add logic on the data paths
+       and save nothing where the gated registers already hold.
+     - lesser
+     - No operand is forced to zero.
+     - none needed
+     - closed
+   * - DR-52
+     - A removed hold multiplexer shortens its register's short paths at
+       FF, so the hold repair can add buffers that eat the saving.
+     - lesser
+     - The hold buffers are counted before and after (specification,
+       section 10.7), and their power is a class of the breakdown.
+     - hold buffer count and power on the routed block (RUNREF)
+     - STATUS
+   * - DR-53
+     - A threshold swap that recovers setup lost to an enable raises
+       leakage, which the power goal must count.
+     - lesser
+     - The leakage goal of 0.95 mW stands in the 1.3 GHz configuration
+       beside the power goal, and the swap stage keeps its bounds.
+     - sign-off goals ``power_mw`` and ``leakage_power_mw`` (RUNREF)
+     - STATUS
+   * - DR-54
+     - A gate on a group that loads on most cycles costs more than it
+       saves, and a gate on a crossing's destination would take its
+       qualifying edge.
+     - lesser
+     - Only groups that hold on more than half of the workload's cycles
+       are gated, and no crossing destination is.
+     - load duties of the gated groups (run 35), ``crossings`` in
+       sign-off (RUNREF)
+     - STATUS

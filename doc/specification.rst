@@ -86,12 +86,40 @@ prefixes do not change with the grade.
 3.2 Clock gates
 ---------------
 
-Clock gates are ICG cells behind the ``clock_gate`` wrapper. They gate the
-weight and activation buffer enables and each column enable, which covers
-stages 2 to 12 of its column (section 5). The test enable of every gate is
-driven by ``scan_en``. Every gate is enabled while its domain is in reset,
-so that the synchronous reset reaches every gated register, and valid flags
-are never gated.
+Clock gates are ICG cells behind the ``clock_gate`` wrapper. The test
+enable of every gate is driven by ``scan_en``. Valid flags and the
+destinations of clock-domain crossings are never gated, and the gates of
+release 1.5 take no port-capture register. The gates are listed below by
+unit.
+
+==================  =====  ==========================================  ==========================
+Unit                Gates  Registers or macro                          Enable
+==================  =====  ==========================================  ==========================
+Columns             8      stages 2 to 12 of each column               column enable
+Base pipeline       13     port register, 12 entries                   ``beat_ready``, entry write
+Activation buffer   2      input entries                               entry write (``act_tvalid``)
+Weight buffer       1      fill data                                   ``wt_tready``
+SRAM wrappers       7      each macro's clock                          ``ce``
+Partial control     60     accumulator slots (16), save words (16),    the load term of each
+                           restore word pairs (8), collect bytes       group
+                           (16), feed value, intermediate halves
+                           (2) and current intermediate
+==================  =====  ==========================================  ==========================
+
+Every gate is enabled while its domain is in reset, so that the
+synchronous reset reaches every gated register, except partial control's
+60 gates. The registers behind those have no reset, and each gate takes
+the load term of the hold multiplexer that it replaced alone, so every
+register keeps release 1.4's value on every cycle, in reset too. The SRAM
+gates open in reset, where ``ce`` is low and an edge changes nothing.
+
+No gate enable of release 1.5 has a primary input in its fan-in, and each
+comes from a register through one to three cells, buffers included
+(``make gate-enables``). The two activation entry gates of release 1.0
+take ``act_tvalid`` through three cells and are the only gates listed as
+reaching an input (``scripts/gate_enables_allowed.txt``). A gate's clock
+arrives ahead of its registers by its subtree's delay, so an enable from a
+port would take the port's budget from the gate's setup check.
 
 3.3 Resets
 ----------
@@ -391,8 +419,14 @@ in the pessimistic direction at every corner (240 ps, 55 ps and 55 ps), and
 every figure on an SRAM path is an estimate until views for the sign-off
 corners exist.
 
-The SRAM clock pins are fed from a branch of their own that arrives ahead
-of the register tree by about 50 ps at FF. The same branch is about 80 ps
+Each SRAM is clocked through the clock gate of its wrapper, enabled by
+the wrapper's ``ce``, because the macros' views charge 1.345 pJ on each
+clock edge whatever their enable (section 10.7). The layout swaps these
+seven gates from ICGx1 to ICGx4, which has the same function and pins,
+since the ICGx1 took about 40 ps to drive an SRAM clock pin at FF (run
+35). The gates are fed from a branch of their own, a chain of BUFx12f
+from a tap of the register tree to the gate beside each SRAM, so that the
+SRAM clock pins arrive ahead of the register tree by about 50 ps at FF. The same branch is about 80 ps
 ahead at SS, because buffer delay shrinks at FF. The advance is set for
 hold at FF. A register that launches into an SRAM input must arrive no
 earlier than the derated hold plus the hold uncertainty less the advance.
@@ -829,8 +863,11 @@ Hold must be at least 10 ps at SS and at FF in sign-off, a goal of the
 sign-off configuration on its figure ``hold_slack_ns``, because a top
 level that times the block flat reads its hold a few ps worse than the
 block alone. The flow repairs hold to 12 ps at the tree stage, and the ECO
-stage repairs every end below 12 ps again on extracted wires, which read
-about 1.5 ps better than sign-off. Routing took up to 5 ps of the tree
+stage repairs every end below 12 ps again on an extraction in OpenROAD
+with the kit's via resistances, which gave release 1.4's activation-port
+hold as sign-off did (section 10.7). Release 1.4's ECO stage timed the
+layout tool's own extraction, which read that hold up to 2.8 ps better
+than sign-off, and aimed at 15 ps. Routing took up to 5 ps of the tree
 stage's margin, and before the ECO stage repaired to the margin, sign-off
 read +3.9 ps at FF on a base input (run 19).
 
@@ -926,6 +963,95 @@ threshold alters the implant layers. It is kept for a later release that
 changes the base layers, and metal-only changes use the RVT spare cells of
 section 9.7. Run 29 placed no SLVT. The release layout holds
 no SLVT cells, and the swapped paths lie nowhere, because the stage found no path below its target after the tree repair of run 33.
+
+10.7 Power
+----------
+
+Power is the sign-off command's ``power_mw``, at TT on the locked
+workload run at the grade's period, with the macro powers of section 8
+added to the macros' own views. Release 1.5 must draw at most 90.2 mW at
+1.3 GHz, 7% below release 1.4's 97.06 mW, with leakage at most 0.95 mW at
+TT. Both are goals of ``signoff/padauk_lora_1300.toml``, and the 1.2 GHz
+power is recorded in ``signoff/padauk_lora.toml`` as a goal without a
+bound. The SRAM estimates (22.57 mW at 1.3 GHz) cannot be recovered.
+
+``scripts/power_breakdown.py`` splits a sign-off run's power by class and
+by unit from its per-instance file (``make power-breakdown-1300``). The
+classes of release 1.4 and release 1.5 at 1.3 GHz are listed below.
+
+=================================  ===========  ===========  ===========  ===========
+Class (mW, TT, workload run)       1.4, 1.3     1.5, 1.3     1.4, 1.2     1.5, 1.2
+                                   GHz          GHz          GHz          GHz
+=================================  ===========  ===========  ===========  ===========
+SRAM estimates (section 8)         22.57        22.57        20.80        20.80
+SRAM macros, their views           25.24        11.85        23.30        10.94
+Clock tree buffers                 8.10         7.57         7.48         6.99
+Clock gates                        0.04         0.14         0.04         0.13
+Register clock pins                14.49        11.95        13.38        11.03
+Register data                      7.50         7.57         6.91         6.98
+Combinational                      17.47        17.41        16.09        16.04
+Hold buffers                       0.74         1.33         0.68         1.23
+Leakage                            0.92         0.92         0.92         0.92
+Total (``power_mw``)               97.06        81.31        89.60        75.05
+=================================  ===========  ===========  ===========  ===========
+
+The figures of release 1.4 are run 34's and those of release 1.5 run 43's.
+The energy of the workload run is 1,872 nJ at either grade, against 2,235
+nJ in release 1.4. Leakage is 0.921 mW, nearly all of it the macros'.
+
+The fixes were ranked by release 1.4's breakdown (run 35).
+
+* SRAM clock gates. The macros' views charge 1.345 pJ on each clock edge
+  whatever their enable, 3.5 mW a macro at 1.3 GHz, so only a stopped
+  clock lowers it. Each wrapper gates its macro's clock on ``ce``
+  (section 8.1). The access duty on the workload is 72% for each weight
+  bank, 12% for each activation bank and 2.7% for the partial store.
+* Register clock gates. Partial control's accumulator slots, save words,
+  restore word pairs, collect bytes, feed value and intermediate halves
+  hold on more than 96% of the workload's cycles. They load through 60
+  gates (section 3.2) in place of hold multiplexers, in groups of 8 to 128
+  bits on one enable. Each enable is the multiplexer's load term, which
+  comes from registers through one to three cells, so no input of the
+  block reaches a gate enable. The AHB-Lite registers are not gated,
+  because their load terms come from the bus inputs and their reset from
+  ``hresetn``, and the compute-domain counters (96 bits, about 0.15 mW)
+  are left for a later change.
+* The clock tree. Every clock net, the gated branches, the SRAM chains and
+  the SRAM gates' outputs among them, carries the tree's double-spacing
+  rule, which the tree builder gave only to the roots. ``make
+  clock-spacing`` finds no signal wire within the rule's spacing of a
+  clock wire on the routed block. The register gates are moved to the
+  centre of their registers before the tree is built. Gates are not cloned
+  by distance, and the tree's buffers are not reduced.
+* Hold repair. Release 1.4's routed-block repair aimed at 15 ps, because
+  sign-off read activation-port hold at FF up to 2.8 ps worse than the
+  repair's session (run 32). The cause was the extraction. The layout
+  tool's own extraction read release 1.4's activation-port hold at FF
+  1.3 ps better than sign-off, and an extraction in OpenROAD with the
+  kit's via resistances gave sign-off's +12.6 ps exactly. The routed-block
+  repair now times the block on that extraction (``flow/extract.tcl``),
+  and its two-corner session reads hold 0.3 ps better than one corner
+  alone, so it aims at 12 ps, the 10 ps goal and 2 ps for the corners and
+  for the re-routed nets, which it times on their global routes.
+* Sizing. No cell was sized down for power, and no operand is forced to
+  zero.
+
+The gates remove hold multiplexers, so the gated registers' short paths
+from the adders and the partial store are shorter at FF, and their own
+clocks arrive behind their gates. The hold buffers of the whole flow
+therefore rose from 3,933 in release 1.4 to 5,527 in run 40, of which
+the routed-block repair added 21, and their power from 0.74 to 1.33 mW. Their power is a class of the
+breakdown.
+
+SLVT is not used to save power. The threshold-swap stage keeps its bounds
+(section 10.6), and its leakage would count against the leakage goal.
+
+A change is judged where it shows. A placement report has no tree and no
+hold repair (DR-47), so the flow reports power by class after the tree
+(``make power-cts``) and on the routed block (``make power-route``), each
+on the workload simulated on that stage's netlist, and ``make signoff``
+runs both beside the command. The centring of the gates was reported at
+placement and after the tree (run 41).
 
 11 Test and verification
 ========================
@@ -1494,3 +1620,38 @@ Hold at FF, ``base_valid`` group    +22.6 ps or more    +22.6 ps or more
 Hold does not depend on the grade, and every register-to-register path
 gains exactly 64.1 ps at 1.2 GHz. The release is signed off at both grades
 in run 34 on the same routed DEF.
+
+14.3 Release 1.5
+----------------
+
+Release 1.5 is a new layout of release 1.4's function that draws less
+power at both grades. The function, the register map (REVISION 0x01), the
+latency of 13 cycles, each port's cycle behaviour and the throughput of
+2,057 cycles per token are release 1.4's, and ``make rtl-equiv`` proves
+the RTL equal to release 1.4's, with each clock gate taken as the load
+enable of its registers. The outline, the pins and pin order, the macro
+placement, the west pin table, the spare-cell plan and both grades'
+constraints and sign-off configurations are kept, and ``make lef-compare``
+finds the LEF's pins and outline equal to release 1.4's, whose LEF has
+the MD5 of releases 1.2 and 1.3 (``flow/release_1.3_pins.txt``).
+
+The changes are those of section 10.7.
+
+* Each SRAM wrapper gates its macro's clock on ``ce`` (section 8.1).
+* Partial control's 60 register groups load through clock gates in place
+  of hold multiplexers (section 3.2). Their arrays are packed, because
+  words of one array load on different gated clocks, which sign-off's
+  RTL reader would take as a memory with several clocks.
+* Every clock net carries the tree's double-spacing rule, and the
+  register gates stand at the centre of their registers before the tree.
+* The routed-block repair times an extraction in OpenROAD with the kit's
+  via resistances and aims hold at 12 ps (section 10.4).
+
+Power at most 90.2 mW and leakage at most 0.95 mW at 1.3 GHz are goals of
+``signoff/padauk_lora_1300.toml``, and the 1.2 GHz power is recorded as a
+goal without a bound. The sign-off of run 43 read 81.31 mW at 1.3 GHz
+(release 1.4: 97.06 mW) and 75.05 mW at 1.2 GHz (89.60 mW), with leakage
+0.921 mW, setup +8.5 ps and hold +11.0 ps at FF. Its RTL check failed,
+because the RTL reader took the arrays above as memories, and the arrays
+were packed for run 44. The other targets of both grades are those of
+release 1.4 (section 14.2).

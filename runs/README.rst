@@ -336,6 +336,87 @@ tracks, and DRC counts the violations that sign-off judges.
      - 0
      - 0
      - 9,739 um2, 52.67%
+   * - 35
+     - ``463535b``, changed
+     - SRAM clock gates (ICGx1), to GDS, flow's figures
+     - +27.4
+     - 0.00
+     - +5.6 (FF)
+     - n/a
+     - 0
+     - n/a
+   * - 36
+     - ``463535b``, changed
+     - SRAM gates as ICGx4, to GDS, flow's figures
+     - +8.3
+     - 0.00
+     - +5.7 (FF)
+     - 16
+     - 0
+     - n/a
+   * - 37
+     - ``463535b``, changed
+     - register gates, clock rule on every clock net, to GDS; sign-off power 81.96 mW
+     - +4.6
+     - 0.00
+     - +15.1 (FF)
+     - 39
+     - 0
+     - n/a
+   * - 38
+     - ``333383c``, changed
+     - via resistances in the layout's database, no effect
+     - +5.5
+     - 0.00
+     - +12.1 (FF)
+     - n/a
+     - 0
+     - n/a
+   * - 39
+     - ``333383c``, changed
+     - routed-block repair on the OpenROAD extraction, 21 hold buffers
+     - +9.3
+     - 0.00
+     - +12.1 (FF)
+     - n/a
+     - 0
+     - n/a
+   * - 40
+     - ``7ac2205``, changed
+     - SRAM gate outputs on the clock rule, clock spacing clean
+     - +4.0
+     - 0.00
+     - +12.1 (FF)
+     - n/a
+     - 0
+     - n/a
+   * - 41
+     - ``7ac2205``, changed
+     - gates centred, tree stage with and without, stage power reports
+     - +15.1 (tree)
+     - 0.00
+     - +12.0 (FF)
+     - n/a
+     - n/a
+     - n/a
+   * - 42
+     - ``78892a0``
+     - layout of partial control's gates without their reset term
+     - +10.8
+     - 0.00
+     - +12.1 (FF)
+     - n/a
+     - 0
+     - n/a
+   * - 43
+     - ``78892a0``
+     - sign-off at both grades, SIGNOFF FAIL on the RTL check
+     - +8.5
+     - 0.00
+     - +11.0 (FF)
+     - 0
+     - 0
+     - 9,675 um2, 52.53%
 
 The records are listed below.
 
@@ -375,6 +456,11 @@ Record                                Decision
 ``32_signoff_hold.rst``               port hold read worse at sign-off, margin 15 ps
 ``33_signoff.rst``                    release 1.4 at both grades, recorded
 ``34_release.rst``                    release 1.4, views read back, LEF as 1.3's
+``35_power_breakdown.rst``            release 1.4's power by class, SRAM gates, ICGx4
+``37_register_gates.rst``             register gates and the clock rule, 81.96 mW
+``39_eco_extraction.rst``             hold read as sign-off reads it, repair to 12 ps
+``41_gate_centring.rst``              placement report cannot judge the gates
+``43_signoff_rtl.rst``                release 1.5 figures, RTL check on arrays
 ====================================  ==========================================
 
 ``signoff.csv`` is written by the sign-off command with ``--record`` (run
