@@ -525,8 +525,8 @@ The findings are listed in the following table.
        input but the two activation entry gates of release 1.0.
      - ``make gate-enables``, seen to fail on the base port gate fed from
        ``base_valid`` (fault ``gate_enable_port``), and the engine window
-       at both grades (RUNREF)
-     - STATUS
+       at both grades (run 43)
+     - closed, run 43
    * - DR-47
      - A placement power report has no tree and no hold repair, so it
        cannot judge clock gates, the tree or the hold repair.
@@ -539,22 +539,24 @@ The findings are listed in the following table.
        (run 41).
      - ``make power-place`` and ``make power-cts`` with and without the
        gate centring (run 41)
-     - STATUS
+     - closed, run 41
    * - DR-48
      - No planned check fails on an enable that misses a load term, since
        an enable held high changes no result and a missing term may show
        only on rare traffic.
      - serious
      - The RTL is proved equal to release 1.4's with each library clock
-       gate taken as a load enable (``make rtl-equiv``). The proof fails on
-       a weight bank's gate without its write term and on partial
-       control's feed gate held high (``make rtl-equiv-fault``). The SRAM
-       wrappers' unit bench counts each macro's clock edges against
-       ``ce``, ``scan_en`` and ``rst``.
-     - ``make rtl-equiv``, ``make rtl-equiv-fault`` with both patches,
-       faults ``sram_gate_enable_high`` and ``sram_gate_term_deleted``
-       (RUNREF)
-     - STATUS
+       gate taken as a load enable (``make rtl-equiv``). The SRAM wrappers'
+       unit bench counts each macro's clock edges against ``ce``,
+       ``scan_en`` and ``rst``, and fails on a gate held high and on a gate
+       without its write term. On the planted faults tried so far (a
+       weight bank's gate without its write term, partial control's feed
+       gate held high, a base entry gate without its select term), the
+       proof gave no answer within its budget, which is not a failure
+       seen.
+     - ``make rtl-equiv`` (run 43), faults ``sram_gate_enable_high`` and
+       ``sram_gate_term_deleted`` (run 43), ``make rtl-equiv-fault``
+     - open: the proof is not yet seen to fail on a planted fault
    * - DR-49
      - The columns already sit behind gates that the workload keeps open,
        so the pool for new register gates is the roughly 3,000 registers
@@ -570,8 +572,8 @@ The findings are listed in the following table.
        their power moves only with their clocks.
      - lesser
      - Each SRAM wrapper gates its macro's clock on ``ce``.
-     - macro power by class on the routed block (RUNREF)
-     - STATUS
+     - macro power by class on the routed block (run 43)
+     - closed, run 43
    * - DR-51
      - Forcing idle operands to zero would add logic on the data paths
        and save nothing where the gated registers already hold.
@@ -585,16 +587,16 @@ The findings are listed in the following table.
      - lesser
      - The hold buffers are counted before and after (specification,
        section 10.7), and their power is a class of the breakdown.
-     - hold buffer count and power on the routed block (RUNREF)
-     - STATUS
+     - hold buffer count and power on the routed block (runs 40 and 43)
+     - closed, run 43
    * - DR-53
      - A threshold swap that recovers setup lost to an enable raises
        leakage, which the power goal must count.
      - lesser
      - The leakage goal of 0.95 mW stands in the 1.3 GHz configuration
        beside the power goal, and the swap stage keeps its bounds.
-     - sign-off goals ``power_mw`` and ``leakage_power_mw`` (RUNREF)
-     - STATUS
+     - sign-off goals ``power_mw`` and ``leakage_power_mw`` (run 43)
+     - closed, run 43
    * - DR-54
      - A gate on a group that loads on most cycles costs more than it
        saves, and a gate on a crossing's destination would take its
@@ -603,5 +605,5 @@ The findings are listed in the following table.
      - Only groups that hold on more than half of the workload's cycles
        are gated, and no crossing destination is.
      - load duties of the gated groups (run 35), ``crossings`` in
-       sign-off (RUNREF)
-     - STATUS
+       sign-off (run 43)
+     - closed, run 43
