@@ -180,7 +180,7 @@ HANDOFF_RUN ?= unrecorded
 
 # clk insertion delay of the views at SS and FF (ps), as the integration
 # notes give it
-HANDOFF_INSERTION ?= slow 270.1 fast 168.3
+HANDOFF_INSERTION ?= slow 283.2 fast 178.4
 
 # Pins and outline of release 1.3's LEF
 HANDOFF_PINS ?= flow/release_1.3_pins.txt

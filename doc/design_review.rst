@@ -549,14 +549,15 @@ The findings are listed in the following table.
        gate taken as a load enable (``make rtl-equiv``). The SRAM wrappers'
        unit bench counts each macro's clock edges against ``ce``,
        ``scan_en`` and ``rst``, and fails on a gate held high and on a gate
-       without its write term. On the planted faults tried so far (a
-       weight bank's gate without its write term, partial control's feed
-       gate held high, a base entry gate without its select term), the
-       proof gave no answer within its budget, which is not a failure
-       seen.
-     - ``make rtl-equiv`` (run 43), faults ``sram_gate_enable_high`` and
-       ``sram_gate_term_deleted`` (run 43), ``make rtl-equiv-fault``
-     - open: the proof is not yet seen to fail on a planted fault
+       without its write term. The proof fails (exit 1, ``res_data[105]``
+       differs) on an adder gate without its reset term. On three other
+       planted faults (a weight bank's gate without its write term,
+       partial control's feed gate held high, a base entry gate without
+       its select term) it gave no answer within its budget.
+     - ``make rtl-equiv`` (run 45), ``make rtl-equiv-fault`` with
+       ``tests/faults/adder_gate_term_deleted.patch`` (run 44), faults
+       ``sram_gate_enable_high`` and ``sram_gate_term_deleted`` (run 45)
+     - closed, run 45
    * - DR-49
      - The columns already sit behind gates that the workload keeps open,
        so the pool for new register gates is the roughly 3,000 registers

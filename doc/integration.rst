@@ -380,6 +380,11 @@ Release 1.4 has a clock tree of its own. Its views give an insertion
 delay of 270.1 ps at SS and 168.3 ps at FF, and a top level that takes release 1.4 uses
 those figures in place of run 20's.
 
+Release 1.5's tree holds 84 register gates and the seven SRAM gates, and
+its views (run 45) give an insertion delay of 283.2 ps at SS and
+178.4 ps at FF to the latest register, which a top level that takes
+release 1.5 uses.
+
 5.3 Flat timing of the instances
 --------------------------------
 

@@ -1039,8 +1039,9 @@ The fixes were ranked by release 1.4's breakdown (run 35).
 The gates remove hold multiplexers, so the gated registers' short paths
 from the adders and the partial store are shorter at FF, and their own
 clocks arrive behind their gates. The hold buffers of the whole flow
-therefore rose from 3,933 in release 1.4 to 5,527 in run 40, of which
-the routed-block repair added 21, and their power from 0.74 to 1.33 mW. Their power is a class of the
+therefore rose from 3,933 in release 1.4 to 5,231 in the release layout
+(run 44), of which the routed-block repair added 59, and their power from
+0.74 to 1.33 mW at 1.3 GHz (run 43). Their power is a class of the
 breakdown.
 
 SLVT is not used to save power. The threshold-swap stage keeps its bounds
