@@ -381,7 +381,7 @@ delay of 270.1 ps at SS and 168.3 ps at FF, and a top level that takes release 1
 those figures in place of run 20's.
 
 Release 1.5's tree holds 84 register gates and the seven SRAM gates, and
-its views (run 45) give an insertion delay of 283.2 ps at SS and
+its views (run 46) give an insertion delay of 283.2 ps at SS and
 178.4 ps at FF to the latest register, which a top level that takes
 release 1.5 uses.
 
@@ -463,15 +463,13 @@ Grade    Release  Window at SS           Window at FF           Sign-off run
 =======  =======  =====================  =====================  ==============
 1.3 GHz  1.4      -23.3 to +10.3 ps      -14.5 to +6.4 ps       33
 1.2 GHz  1.4      -23.3 to +33.4 ps      -14.5 to +20.8 ps      33
-1.3 GHz  1.5      -18.0 to +8.5 ps       -11.0 to +5.2 ps       43
-1.2 GHz  1.5      -18.0 to +31.6 ps      -11.0 to +19.4 ps      43
+1.3 GHz  1.5      -23.2 to +15.7 ps      -14.2 to +9.6 ps       46
+1.2 GHz  1.5      -23.2 to +38.8 ps      -14.2 to +23.6 ps      46
 =======  =======  =====================  =====================  ==============
 
-At 1.3 GHz the late side is ``base_valid``'s setup slack at SS. In release
-1.5 the early side is ``base_valid``'s hold at FF (+11.0 ps, divided by
-0.613), which the routed-block repair now takes to 12 ps on an extraction
-that reads as sign-off's, where release 1.4's repair aimed at 15 ps. A top
-level that takes release 1.5 must use the window of its grade.
+At 1.3 GHz the late side is ``base_valid``'s setup slack at SS, and at
+both grades the early side is base input hold at FF divided by 0.610. A
+top level that takes release 1.5 must use the window of its grade.
 
 6 Power
 =======
@@ -503,8 +501,8 @@ share below, at the current of section 6.3.
 =======  ======================================  ======================
 Grade    Block's drop, worst rail                Left to the top level
 =======  ======================================  ======================
-1.3 GHz  1.40% (9.8 mV, release 1.5, run 43)     0.60%
-1.2 GHz  1.29% (9.0 mV, release 1.5, run 43)     0.71%
+1.3 GHz  1.50% (10.5 mV, release 1.5, run 46)    0.50%
+1.2 GHz  1.38% (9.7 mV, release 1.5, run 46)     0.62%
 =======  ======================================  ======================
 
 A top level that builds the 1.3 GHz part must meet the 1.3 GHz share.
@@ -532,12 +530,12 @@ Grade    Release  Power at    Leakage at   Current on each rail
                   TT          TT
 =======  =======  ==========  ===========  ======================
 1.3 GHz  1.4      97.06 mW    0.919 mW     139 mA
-1.3 GHz  1.5      81.31 mW    0.921 mW     116 mA (3.7 A for 32)
+1.3 GHz  1.5      80.69 mW    0.922 mW     115 mA (3.7 A for 32)
 1.2 GHz  1.4      89.60 mW    0.919 mW     128 mA
-1.2 GHz  1.5      75.05 mW    0.921 mW     107 mA (3.4 A for 32)
+1.2 GHz  1.5      74.48 mW    0.922 mW     106 mA (3.4 A for 32)
 =======  =======  ==========  ===========  ======================
 
-Release 1.4's figures are run 33's and release 1.5's run 43's. The
+Release 1.4's figures are run 33's and release 1.5's run 46's. The
 power by class is given in section 10.7 of the specification. The SRAM
 clock gates take 13.4 mW at 1.3 GHz, partial control's register gates
 2.5 mW, and the tree and hold buffers add back 0.1 mW. The layout holds

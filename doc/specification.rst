@@ -984,20 +984,21 @@ Class (mW, TT, workload run)       1.4, 1.3     1.5, 1.3     1.4, 1.2     1.5, 1
                                    GHz          GHz          GHz          GHz
 =================================  ===========  ===========  ===========  ===========
 SRAM estimates (section 8)         22.57        22.57        20.80        20.80
-SRAM macros, their views           25.24        11.85        23.30        10.94
-Clock tree buffers                 8.10         7.57         7.48         6.99
+SRAM macros, their views           25.24        11.75        23.30        10.84
+Clock tree buffers                 8.10         7.39         7.48         6.82
 Clock gates                        0.04         0.14         0.04         0.13
-Register clock pins                14.49        11.95        13.38        11.03
-Register data                      7.50         7.57         6.91         6.98
-Combinational                      17.47        17.41        16.09        16.04
-Hold buffers                       0.74         1.33         0.68         1.23
+Register clock pins                14.49        11.91        13.38        10.99
+Register data                      7.50         7.61         6.91         7.01
+Combinational                      17.47        17.20        16.09        15.85
+Hold buffers                       0.74         1.20         0.68         1.10
 Leakage                            0.92         0.92         0.92         0.92
-Total (``power_mw``)               97.06        81.31        89.60        75.05
+Total (``power_mw``)               97.06        80.69        89.60        74.48
 =================================  ===========  ===========  ===========  ===========
 
-The figures of release 1.4 are run 34's and those of release 1.5 run 43's.
-The energy of the workload run is 1,872 nJ at either grade, against 2,235
-nJ in release 1.4. Leakage is 0.921 mW, nearly all of it the macros'.
+The figures of release 1.4 are run 34's and those of release 1.5 run 45's,
+on the release layout. The energy of the workload run is 1,858 nJ at
+either grade, against 2,235 nJ in release 1.4. Leakage is 0.922 mW,
+nearly all of it the macros'.
 
 The fixes were ranked by release 1.4's breakdown (run 35).
 
@@ -1041,7 +1042,7 @@ from the adders and the partial store are shorter at FF, and their own
 clocks arrive behind their gates. The hold buffers of the whole flow
 therefore rose from 3,933 in release 1.4 to 5,231 in the release layout
 (run 44), of which the routed-block repair added 59, and their power from
-0.74 to 1.33 mW at 1.3 GHz (run 43). Their power is a class of the
+0.74 to 1.20 mW at 1.3 GHz (run 45). Their power is a class of the
 breakdown.
 
 SLVT is not used to save power. The threshold-swap stage keeps its bounds
@@ -1302,6 +1303,10 @@ Release  Commit             Layout
                             outline and pins, signed off at 1.3 and 1.2 GHz
                             (section 14.2), routed DEF MD5 ``9621d43501f86512b57385734854fd11``
                             (run 34)
+1.5      ``2a5e69c``        1.4's function laid out again for lower power on
+                            1.4's outline and pins, signed off at 1.3 and
+                            1.2 GHz (section 14.3), routed DEF MD5
+                            ``45f964f619be6d8ca7b3b266f00de5c2`` (runs 44 and 46)
 =======  =================  ======================================================
 
 Release 1.1 kept 1.0's RTL, scripts and settings and applied its RTL and
@@ -1654,5 +1659,8 @@ goal without a bound. The sign-off of run 43 read 81.31 mW at 1.3 GHz
 (release 1.4: 97.06 mW) and 75.05 mW at 1.2 GHz (89.60 mW), with leakage
 0.921 mW, setup +8.5 ps and hold +11.0 ps at FF. Its RTL check failed,
 because the RTL reader took the arrays above as memories, and the arrays
-were packed for run 44. The other targets of both grades are those of
+were packed for run 44. The release run (run 46) signed off run 44's
+layout at both grades with the release bars: 80.69 mW at 1.3 GHz and
+74.48 mW at 1.2 GHz, leakage 0.922 mW, setup +15.7 ps and +38.8 ps at SS,
+and hold +12.1 ps at FF. The other targets of both grades are those of
 release 1.4 (section 14.2).

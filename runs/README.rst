@@ -417,6 +417,34 @@ tracks, and DRC counts the violations that sign-off judges.
      - 0
      - 0
      - 9,675 um2, 52.53%
+   * - 44
+     - ``d5af5d1``
+     - layout with partial control's arrays packed, the release layout; RTL check alone passes
+     - +15.8
+     - 0.00
+     - +12.1 (FF)
+     - n/a
+     - 0
+     - n/a
+   * - 45
+     - ``f060a43``
+     - record groups of both configurations with ``--record`` on run 44's layout
+     - +15.7
+     - 0.00
+     - +12.1 (FF)
+     - n/a
+     - n/a
+     - 9,564 um2, 52.69% (command)
+   * - 46
+     - ``2a5e69c``
+     - release 1.5 from a clean checkout, SIGNOFF PASS with the release
+       bars at both grades
+     - +15.7
+     - 0.00
+     - +12.1 (FF)
+     - 0
+     - 0
+     - 9,564 um2, 52.28%
 
 The records are listed below.
 
@@ -461,6 +489,9 @@ Record                                Decision
 ``39_eco_extraction.rst``             hold read as sign-off reads it, repair to 12 ps
 ``41_gate_centring.rst``              placement report cannot judge the gates
 ``43_signoff_rtl.rst``                release 1.5 figures, RTL check on arrays
+``45_record.rst``                     release layout, planted faults for the RTL
+                                      proof, record of both names
+``46_release.rst``                    release 1.5, power and leakage goals met
 ====================================  ==========================================
 
 ``signoff.csv`` is written by the sign-off command with ``--record`` (run
