@@ -554,10 +554,11 @@ The findings are listed in the following table.
        planted faults (a weight bank's gate without its write term,
        partial control's feed gate held high, a base entry gate without
        its select term) it gave no answer within its budget.
-     - ``make rtl-equiv`` (run 46), ``make rtl-equiv-fault`` with
+     - ``make rtl-equiv`` (passed in run 43, no answer in 1,800 s on the
+       packed arrays in run 46), ``make rtl-equiv-fault`` with
        ``tests/faults/adder_gate_term_deleted.patch`` (run 44), faults
        ``sram_gate_enable_high`` and ``sram_gate_term_deleted`` (run 46)
-     - closed, run 46
+     - open: the proof of the release RTL is undecided (run 46)
    * - DR-49
      - The columns already sit behind gates that the workload keeps open,
        so the pool for new register gates is the roughly 3,000 registers

@@ -1633,9 +1633,11 @@ in run 34 on the same routed DEF.
 Release 1.5 is a new layout of release 1.4's function that draws less
 power at both grades. The function, the register map (REVISION 0x01), the
 latency of 13 cycles, each port's cycle behaviour and the throughput of
-2,057 cycles per token are release 1.4's, and ``make rtl-equiv`` proves
-the RTL equal to release 1.4's, with each clock gate taken as the load
-enable of its registers. The outline, the pins and pin order, the macro
+2,057 cycles per token are release 1.4's. ``make rtl-equiv`` proved the
+RTL of run 43 equal to release 1.4's, with each clock gate taken as the
+load enable of its registers, and gave no answer within its budget on the
+release RTL, whose three arrays of partial control were packed since
+(run 46). The outline, the pins and pin order, the macro
 placement, the west pin table, the spare-cell plan and both grades'
 constraints and sign-off configurations are kept, and ``make lef-compare``
 finds the LEF's pins and outline equal to release 1.4's, whose LEF has

@@ -24,8 +24,19 @@ and the flow's power reports beside them, and then the project's checks.
    SIGNOFF PASS padauk_lora: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The goals were met: power 80.69 mW (at most 90.2 mW), leakage 0.922 mW
-(at most 0.95 mW) and hold +12.1 ps (at least 10 ps) at 1.3 GHz. The
-project's checks gave the floorplan, scan shift (0 faults in 12 chains),
+(at most 0.95 mW) and hold +12.1 ps (at least 10 ps) at 1.3 GHz. One
+project check failed: the proof of the RTL against release 1.4 gave no
+answer within its 1,800 s budget on the packed arrays, so ``make
+release`` ended with an error after both configurations' ``SIGNOFF
+PASS``. Run 43's proof of the same function with unpacked arrays passed in
+470 s.
+
+.. code-block:: text
+
+   eqcheck exit 2 after 1801 s
+   FAIL: RTL not proved equal to 8fec3af (eqcheck exit 2)
+
+The other project checks gave the floorplan, scan shift (0 faults in 12 chains),
 the four-state reset, utilization 52.28%, SLVT 0%, the LEF's pins and
 outline equal to release 1.4's, 91 gate enables with the two allowed, and
 653 clock nets with the rule and no signal wire closer. The flow's power
