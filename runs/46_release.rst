@@ -29,7 +29,10 @@ project check failed: the proof of the RTL against release 1.4 gave no
 answer within its 1,800 s budget on the packed arrays, so ``make
 release`` ended with an error after both configurations' ``SIGNOFF
 PASS``. Run 43's proof of the same function with unpacked arrays passed in
-470 s.
+470 s. After the release the proof was run again with a 6,000 s budget
+on eight threads. It ended after 2,178 s with no proof, because it found
+no relation between the registers of the two designs, and it asked for
+the reset to be named.
 
 .. code-block:: text
 
