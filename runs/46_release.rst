@@ -32,7 +32,9 @@ PASS``. Run 43's proof of the same function with unpacked arrays passed in
 470 s. After the release the proof was run again with a 6,000 s budget
 on eight threads. It ended after 2,178 s with no proof, because it found
 no relation between the registers of the two designs, and it asked for
-the reset to be named.
+the reset to be named. A third run with ``rst_n`` and ``hresetn`` held low
+for 8 cycles (a copy of the job, not committed) ran out of a 3,600 s
+budget on twelve threads.
 
 .. code-block:: text
 
