@@ -546,19 +546,23 @@ The findings are listed in the following table.
        only on rare traffic.
      - serious
      - The RTL is proved equal to release 1.4's with each library clock
-       gate taken as a load enable (``make rtl-equiv``). The SRAM wrappers'
-       unit bench counts each macro's clock edges against ``ce``,
-       ``scan_en`` and ``rst``, and fails on a gate held high and on a gate
-       without its write term. The proof fails (exit 1, ``res_data[105]``
-       differs) on an adder gate without its reset term. On three other
-       planted faults (a weight bank's gate without its write term,
-       partial control's feed gate held high, a base entry gate without
-       its select term) it gave no answer within its budget.
-     - ``make rtl-equiv`` (passed in run 43, no answer in 1,800 s on the
-       packed arrays in run 46), ``make rtl-equiv-fault`` with
-       ``tests/faults/adder_gate_term_deleted.patch`` (run 44), faults
+       gate taken as a load enable (``make rtl-equiv``), unit by unit:
+       partial control alone at four and two columns, and the top with
+       partial control as a black box compared at its pins. The SRAM
+       wrappers' unit bench counts each macro's clock edges against
+       ``ce``, ``scan_en`` and ``rst``, and fails on a gate held high and
+       on a gate without its write term. The proof fails on an adder gate
+       without its reset term and on an accumulator slot's gate without
+       its select term. On three other planted faults (a weight bank's
+       gate without its write term, partial control's feed gate held
+       high, a base entry gate without its select term) it gave no answer
+       within its budget.
+     - ``make rtl-equiv`` (passed in run 47, 9 min 23 s; one whole-design
+       job gave no answer on the packed arrays in run 46), ``make
+       rtl-equiv-fault`` with ``adder_gate_term_deleted.patch`` (run 44)
+       and ``slot_gate_term_deleted.patch`` (run 47), faults
        ``sram_gate_enable_high`` and ``sram_gate_term_deleted`` (run 46)
-     - open: the proof of the release RTL is undecided (run 46)
+     - closed, run 47
    * - DR-49
      - The columns already sit behind gates that the workload keeps open,
        so the pool for new register gates is the roughly 3,000 registers

@@ -1633,10 +1633,12 @@ in run 34 on the same routed DEF.
 Release 1.5 is a new layout of release 1.4's function that draws less
 power at both grades. The function, the register map (REVISION 0x01), the
 latency of 13 cycles, each port's cycle behaviour and the throughput of
-2,057 cycles per token are release 1.4's. ``make rtl-equiv`` proved the
-RTL of run 43 equal to release 1.4's, with each clock gate taken as the
-load enable of its registers, and gave no answer within its budget on the
-release RTL, whose three arrays of partial control were packed since
+2,057 cycles per token are release 1.4's. ``make rtl-equiv`` proves the
+RTL equal to release 1.4's, with each clock gate taken as the load enable
+of its registers: partial control alone at four and two columns, and the
+top with partial control as a black box compared at its pins (run 47).
+One proof over the whole design passed on run 43's RTL but gave no
+answer within its budget once partial control's three arrays were packed
 (run 46). The outline, the pins and pin order, the macro
 placement, the west pin table, the spare-cell plan and both grades'
 constraints and sign-off configurations are kept, and ``make lef-compare``
