@@ -445,6 +445,16 @@ tracks, and DRC counts the violations that sign-off judges.
      - 0
      - 0
      - 9,564 um2, 52.28%
+   * - 47
+     - ``f030d8b``
+     - RTL proof against release 1.4 unit by unit, passed in 9 min 23 s;
+       planted faults in partial control and an adder found
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The records are listed below.
 
