@@ -502,6 +502,7 @@ Record                                Decision
 ``45_record.rst``                     release layout, planted faults for the RTL
                                       proof, record of both names
 ``46_release.rst``                    release 1.5, power and leakage goals met
+``47_rtl_proof_units.rst``            RTL proof by units passes, faults found
 ====================================  ==========================================
 
 ``signoff.csv`` is written by the sign-off command with ``--record`` (run
