@@ -557,12 +557,13 @@ The findings are listed in the following table.
        gate without its write term, partial control's feed gate held
        high, a base entry gate without its select term) it gave no answer
        within its budget.
-     - ``make rtl-equiv`` (passed in run 47, 9 min 23 s; one whole-design
+     - ``make rtl-equiv`` (passed in run 47, 9 min 23 s, and in the release
+       run 48; one whole-design
        job gave no answer on the packed arrays in run 46), ``make
        rtl-equiv-fault`` with ``adder_gate_term_deleted.patch`` (run 44)
        and ``slot_gate_term_deleted.patch`` (run 47), faults
        ``sram_gate_enable_high`` and ``sram_gate_term_deleted`` (run 46)
-     - closed, run 47
+     - closed, runs 47 and 48
    * - DR-49
      - The columns already sit behind gates that the workload keeps open,
        so the pool for new register gates is the roughly 3,000 registers

@@ -1636,7 +1636,8 @@ latency of 13 cycles, each port's cycle behaviour and the throughput of
 2,057 cycles per token are release 1.4's. ``make rtl-equiv`` proves the
 RTL equal to release 1.4's, with each clock gate taken as the load enable
 of its registers: partial control alone at four and two columns, and the
-top with partial control as a black box compared at its pins (run 47).
+top with partial control as a black box compared at its pins (run 47,
+and in the release run, run 48).
 One proof over the whole design passed on run 43's RTL but gave no
 answer within its budget once partial control's three arrays were packed
 (run 46). The outline, the pins and pin order, the macro
@@ -1666,5 +1667,7 @@ because the RTL reader took the arrays above as memories, and the arrays
 were packed for run 44. The release run (run 46) signed off run 44's
 layout at both grades with the release bars: 80.69 mW at 1.3 GHz and
 74.48 mW at 1.2 GHz, leakage 0.922 mW, setup +15.7 ps and +38.8 ps at SS,
-and hold +12.1 ps at FF. The other targets of both grades are those of
-release 1.4 (section 14.2).
+and hold +12.1 ps at FF. The release run of commit ``e9e8618`` (run 48)
+rebuilt the same layout, gave the same figures and passed every project
+check, the proof of the RTL by units among them. The other targets of
+both grades are those of release 1.4 (section 14.2).

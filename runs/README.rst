@@ -455,6 +455,16 @@ tracks, and DRC counts the violations that sign-off judges.
      - n/a
      - n/a
      - n/a
+   * - 48
+     - ``e9e8618``
+     - release 1.5 from a clean checkout, SIGNOFF PASS with the release
+       bars at both grades and every project check passed
+     - +15.7
+     - 0.00
+     - +12.1 (FF)
+     - 0
+     - 0
+     - 9,564 um2, 52.28%
 
 The records are listed below.
 
@@ -503,6 +513,7 @@ Record                                Decision
                                       proof, record of both names
 ``46_release.rst``                    release 1.5, power and leakage goals met
 ``47_rtl_proof_units.rst``            RTL proof by units passes, faults found
+``48_release.rst``                    release 1.5, every project check passed
 ====================================  ==========================================
 
 ``signoff.csv`` is written by the sign-off command with ``--record`` (run
