@@ -38,8 +38,8 @@ budget on twelve threads.
 
 .. code-block:: text
 
-   eqcheck exit 2 after 1801 s
-   FAIL: RTL not proved equal to 8fec3af (eqcheck exit 2)
+   proof: exit 2 (no answer) after 1801 s
+   FAIL: RTL not proved equal to 8fec3af
 
 The other project checks gave the floorplan, scan shift (0 faults in 12 chains),
 the four-state reset, utilization 52.28%, SLVT 0%, the LEF's pins and

@@ -35,13 +35,14 @@ threads, in the working tree:
 
 .. code-block:: text
 
-   partial_control_4: Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
-   partial_control_4: eqcheck exit 0 after 139 s
-   partial_control_2: Verdict: EQUIVALENT (exit 0): ...
-   partial_control_2: eqcheck exit 0 after 178 s
-   top: Verdict: EQUIVALENT (exit 0): ... boxes, compared at their pins alone: 1
-   top: eqcheck exit 0 after 228 s
+   proof  exit  seconds
+   partial_control_4 0 139
+   partial_control_2 0 178
+   top 0 228
    PASS: RTL equal to 8fec3af
+
+Each proof ended with exit 0, equal in mode ``replace`` with registers
+free, the top's with one black box compared at its pins.
 
 The whole check took 9 min 23 s. Planted faults, each on a copy (``make
 rtl-equiv-fault``, which stops at the first proof that finds a
