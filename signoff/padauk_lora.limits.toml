@@ -7,8 +7,10 @@ kind  = "block"
 kit   = "asap7"
 cells = 98000                       # twice the 49,000-cell estimate
 
+# The chip's 2% per rail is shared with the top-level grid, whose drop
+# adds to the block's; the block takes half (specification 9.6)
 [limits]
-ir_drop_pct = 2
+ir_drop_pct = 1
 
 [routing]
 top_layer = "M7"                    # M8 and M9 carry power only
