@@ -82,7 +82,8 @@ module segment_scheduler #(
     // Descriptor queue
     // ==================================================================
 
-    logic [21:0] queue_word [2];
+    logic [21:0]       queue_word [2];
+    logic signed [4:0] queue_bias [2];
     logic [1:0]  write_pointer;
     logic [1:0]  head_pointer;
     logic [1:0]  request_pointer;
@@ -148,6 +149,14 @@ module segment_scheduler #(
                            & ((request_count - fill_count) < 3'd2);
 
     assign request_fire = wt_req_valid & wt_req_ready;
+
+    // A segment takes SCALE_BIAS with ENABLE, at the edge that raises its
+    // first request. Its start may come a whole segment later.
+    always_ff @(posedge clk) begin
+        if (!wt_req_valid & request_allowed & (request_position == 3'd0)) begin
+            queue_bias[request_pointer[0]] <= cfg_scale_bias;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -216,7 +225,7 @@ module segment_scheduler #(
             segment_start <= start;
             if (start) begin
                 segment_active  <= 1'b1;
-                segment_scale   <= 7'(head_scale) + 7'(cfg_scale_bias);
+                segment_scale   <= 7'(head_scale) + 7'(queue_bias[head_pointer[0]]);
                 tokens_less_one <= queue_word[head_pointer[0]][10:8];
                 slices_less_one <= queue_word[head_pointer[0]][12:11];
                 tiles_less_one  <= queue_word[head_pointer[0]][14:13];
