@@ -92,17 +92,17 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # tree and the constraints are read again
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Port registers must lie within 30 ps of the mean arrival, and the
-# tree builder spends skew on timing unless it is bounded. LVT buffers
+# Port registers must lie within sign-off's port skew bar of 41.7 ps,
+# and the tree builder spends skew on timing unless it is bounded. LVT buffers
 # keep the insertion delay, and so the derated part of it, short.
 export CTS_ARGS = -max_skew 20 \
   -buf_list "BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L"
 
 # Sign-off holds hold to 10 ps, since timing the block flat in a top
 # reads its hold a few ps worse than alone. Routing took up to 5 ps of
-# the margin of the tree stage. The ECO stage repairs to 15 ps on
-# extracted wires (ECO_HOLD_MARGIN), where port hold read up to 2.8 ps
-# better than sign-off.
+# the margin of the tree stage. The ECO stage repairs hold to 12 ps on
+# extracted wires (ECO_HOLD_MARGIN), 2 ps for its two-corner session and
+# for the re-routed nets.
 export HOLD_SLACK_MARGIN  = 12
 
 # Setup is repaired to an effective period of 753 ps at the estimates
