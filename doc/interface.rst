@@ -124,8 +124,10 @@ Framing follows this count alone. The beat after a segment's last beat is
 taken as the next descriptor. ``act_tuser`` is expected high on the
 descriptor beat and low on the others, and ``act_tlast`` is expected high
 on the last activation beat alone. Each beat on which either bit differs
-from that adds one to the activation framing error count (section 5.2) and
-is otherwise used as framing says.
+from that adds one to the activation framing error count (section 5.2),
+when the beat leaves the block's two-beat input buffer, which can be long
+after its acceptance while the ring or the descriptor queue is full. The
+beat is otherwise used as framing says.
 
 3 Weight tiles
 ==============
@@ -299,10 +301,11 @@ Offset   Name         Access  Reset        Contents
 Bits that a register does not list read 0.
 
 ENABLE allows the start of new segments, at their first tile request. A
-segment in progress always completes, and descriptors and activations are
-still accepted into the buffers while ENABLE is 0. SCALE_BIAS is taken at
-the start of each segment and added to its descriptor's scale, so the
-requantizer scales by 2 to the power scale + SCALE_BIAS. The sum
+segment takes ENABLE and SCALE_BIAS at the edge that raises its first tile
+request, and keeps them to its end. A segment in progress always
+completes, and descriptors and activations are still accepted into the
+buffers while ENABLE is 0. SCALE_BIAS is added to the descriptor's scale,
+so the requantizer scales by 2 to the power scale + SCALE_BIAS. The sum
 (-48 to 46) is used as it is, with no wrap or clamp.
 
 REVISION reads 0x01. It is the revision of the register map, and 0x01 is
@@ -325,7 +328,8 @@ draining. Back-to-back segments keep BUSY at 1.
 
 TOKENS and SEGMENTS count completed segments, a segment completing when the
 last result beat of its last pass leaves. STALLS counts the ``clk`` cycles
-in which a segment is in the columns and no column starts a word. A segment
+in which a segment is in the columns and no column starts a word or, with
+two columns, the second cycle of a word. A segment
 is in the columns from the second cycle after the cycle in which its first
 tile request is accepted, or later while the segment before it is still in
 the columns, until the cycle in which its last result beat leaves. The
@@ -499,8 +503,8 @@ are registers that take their reset values one edge later.
   transfer, which cannot arrive before the third high edge.
 * ``res_data`` reads zero from the third low edge until the FP32 adders
   take their first word after the reset. That word belongs to the first
-  pass after the reset, which cannot start before its tile has arrived
-  whole. With two columns this holds for lanes 1 and 3 only, because
+  down pass after the reset, which cannot start before its down tile has
+  arrived whole. With two columns this holds for lanes 1 and 3 only, because
   lanes 0 and 2 come from holding registers without reset.
 
 7.2 Fabric reset alone

@@ -1149,7 +1149,7 @@ is that of ``8b2d5a4``, at four and two columns.
      - no failure
    * - ``res_data`` after a compute reset (interface 7.1)
      - Checked for zero from the fourth low edge to the edge that takes the
-       last beat of the first tile after the reset, on lanes 1 and 3 only
+       last beat of the first down tile after the reset, on lanes 1 and 3 only
        with two columns.
      - The testbench cannot see the adders take their first word, which
        cannot come before that tile is whole.
