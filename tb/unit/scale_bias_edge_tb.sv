@@ -10,29 +10,37 @@ module scale_bias_edge_tb;
     parameter int COLUMNS = 4;
 
     localparam int          ROUNDS           = 2;
-    localparam int          SEGMENTS         = 3 * ROUNDS;
+    localparam int          SEGMENT_D        = 3 * ROUNDS;
+    localparam int          SEGMENTS         = 3 * ROUNDS + 1;
     localparam int          BEATS            = 256;
     localparam int          ADAPTER_FIRST    = 16;
     localparam int          OLD_BIAS         = 0;
     localparam int          NEW_BIAS         = 7;
+    localparam int          IDLE_BIAS        = 0;
+    localparam int          ENABLE_BIAS      = 5;
     localparam logic [31:0] CONTROL_OLD      = 32'h0000_0001;
     localparam logic [31:0] CONTROL_NEW      = 32'h0000_0701;
+    localparam logic [31:0] CONTROL_IDLE     = 32'h0000_0000;
+    localparam logic [31:0] CONTROL_ENABLE   = 32'h0000_0501;
     localparam logic [11:0] ADDRESS_CONTROL  = 12'h004;
     localparam logic [11:0] ADDRESS_STATUS   = 12'h008;
     localparam int          POLL_LIMIT       = 40;
+    localparam int          IDLE_CYCLES      = 300;
     localparam int          ROUND_LIMIT      = 20000;
     localparam int          REPORT_LIMIT     = 4;
 
     `include "padauk_lora_arith.svh"
 
     // Segments of a round: A, then B right behind it, then C once the new
-    // configuration is in. B is the segment under test.
+    // configuration is in. B is the segment under test. A last round sends
+    // D alone while ENABLE is 0, so D arrives before the write and raises
+    // its first request after it.
     localparam int POSITION_A = 0;
     localparam int POSITION_B = 1;
     localparam int POSITION_C = 2;
 
     int write_delay   [ROUNDS]   = '{17, 300};
-    int segment_scale [SEGMENTS] = '{-9, -8, -10, -10, -9, -8};
+    int segment_scale [SEGMENTS] = '{-9, -8, -10, -10, -9, -8, -9};
 
     int failures = 0;
 
@@ -42,14 +50,26 @@ module scale_bias_edge_tb;
     endtask
 
     function automatic string segment_name(input int segment);
+        if (segment == SEGMENT_D) begin
+            return "D";
+        end
         return $sformatf("%s%0d", (segment % 3 == POSITION_A) ? "A" : (segment % 3 == POSITION_B) ? "B" : "C",
                          segment / 3 + 1);
     endfunction
 
-    // Bias that the rule gives each segment: A and B raise their first
-    // request before the write, C after it has been taken
-    function automatic int required_bias(input int segment);
-        return (segment % 3 == POSITION_C) ? NEW_BIAS : OLD_BIAS;
+    // Bias in use before the CONTROL write of the segment's round, choice
+    // 0, and the bias written, choice 1
+    function automatic int candidate_bias(input int segment, input int choice);
+        if (segment == SEGMENT_D) begin
+            return (choice == 0) ? IDLE_BIAS : ENABLE_BIAS;
+        end
+        return (choice == 0) ? OLD_BIAS : NEW_BIAS;
+    endfunction
+
+    // Choice that the rule gives each segment: A and B raise their first
+    // request before the write, C and D after it
+    function automatic int required_choice(input int segment);
+        return (segment == SEGMENT_D || segment % 3 == POSITION_C) ? 1 : 0;
     endfunction
 
     // ==================================================================
@@ -108,8 +128,8 @@ module scale_bias_edge_tb;
     // Model
     // ==================================================================
 
-    // Intermediate vector of each segment's single token, index 0 with the
-    // old bias and index 1 with the new one
+    // Intermediate vector of each segment's single token, one for each
+    // candidate bias
     logic [127:0] intermediate [SEGMENTS][2];
     int           saturations = 0;
 
@@ -124,10 +144,13 @@ module scale_bias_edge_tb;
                         chunk_sum(weight_lane(segment, 0, 4 * chunk + rank % 4, rank / 4),
                                   activation_beat(segment, chunk)));
                 end
-                intermediate[segment][0][8*rank +: 8] = requantize(accumulator, segment_scale[segment] + OLD_BIAS);
-                intermediate[segment][1][8*rank +: 8] = requantize(accumulator, segment_scale[segment] + NEW_BIAS);
-                saturations += requantize_saturates(accumulator, segment_scale[segment] + OLD_BIAS);
-                saturations += requantize_saturates(accumulator, segment_scale[segment] + NEW_BIAS);
+                for (int choice = 0; choice < 2; choice++) begin
+                    int scale;
+
+                    scale                                      = segment_scale[segment] + candidate_bias(segment, choice);
+                    intermediate[segment][choice][8*rank +: 8] = requantize(accumulator, scale);
+                    saturations                               += requantize_saturates(accumulator, scale);
+                end
             end
         end
     endtask
@@ -240,6 +263,7 @@ module scale_bias_edge_tb;
     int      tile_segment [$];
     int      tile_code [$];
     int      weight_beat = 0;
+    int      request_cycles = 0;
     logic    request_valid_seen = 1'b0;
     realtime previous_edge = 0.0;
     realtime clock_period = 1.0;
@@ -272,6 +296,9 @@ module scale_bias_edge_tb;
             end else if (wt_req_tile == 3'b100) begin
                 up_request[segment] = previous_edge;
             end
+        end
+        if (wt_req_valid) begin
+            request_cycles++;
         end
         request_valid_seen = wt_req_valid;
         clock_period       = $realtime - previous_edge;
@@ -311,6 +338,16 @@ module scale_bias_edge_tb;
 
     logic [129:0] activation_queue [$];
     logic [143:0] base_queue [$];
+    int           activation_segment = 0;
+    int           activations_taken [SEGMENTS];
+    realtime      descriptor_taken [SEGMENTS];
+
+    initial begin
+        for (int segment = 0; segment < SEGMENTS; segment++) begin
+            activations_taken[segment] = 0;
+            descriptor_taken[segment]  = -1.0;
+        end
+    end
 
     task automatic send_activations(input int segment);
         logic [127:0] descriptor;
@@ -335,6 +372,12 @@ module scale_bias_edge_tb;
 
     always @(posedge clk) begin
         if (act_tvalid && act_tready) begin
+            if (act_tuser) begin
+                activation_segment                   = int'(act_tdata[7:0]) - ADAPTER_FIRST;
+                descriptor_taken[activation_segment] = $realtime;
+            end else begin
+                activations_taken[activation_segment]++;
+            end
             void'(activation_queue.pop_front());
         end
         if (activation_queue.size() != 0) begin
@@ -415,7 +458,8 @@ module scale_bias_edge_tb;
                     if (matched_none[segment] <= REPORT_LIMIT) begin
                         $display("scale_bias_edge_tb: %s beat %0d: got %h, bias %0d gives %h, bias %0d gives %h",
                                  segment_name(segment), results[segment], res_data,
-                                 OLD_BIAS, expected_old[0], NEW_BIAS, expected_new[0]);
+                                 candidate_bias(segment, 0), expected_old[0],
+                                 candidate_bias(segment, 1), expected_new[0]);
                     end
                 end
                 void'(expected_old.pop_front());
@@ -486,6 +530,34 @@ module scale_bias_edge_tb;
         return $sformatf("R%s%0.1f", (cycles < 0.0) ? "" : "+", cycles);
     endfunction
 
+    task automatic check_bias(input int segment);
+        int    required;
+        int    other;
+        int    right;
+        int    wrong;
+        string used;
+
+        required = candidate_bias(segment, required_choice(segment));
+        other    = candidate_bias(segment, 1 - required_choice(segment));
+        right    = (required_choice(segment) == 0) ? matched_old[segment] : matched_new[segment];
+        wrong    = (required_choice(segment) == 0) ? matched_new[segment] : matched_old[segment];
+        if (right != 0 && right + matched_both[segment] == BEATS) begin
+            used = $sformatf("%0d", required);
+        end else if (wrong != 0 && wrong + matched_both[segment] == BEATS) begin
+            used = $sformatf("%0d", other);
+        end else begin
+            used = "of neither model";
+        end
+        $display("scale_bias_edge_tb: %s scale %0d: %0d beats, bias %0d matched %0d, bias %0d matched %0d, both %0d, neither %0d: used bias %s, required %0d",
+                 segment_name(segment), segment_scale[segment], results[segment],
+                 candidate_bias(segment, 0), matched_old[segment], candidate_bias(segment, 1), matched_new[segment],
+                 matched_both[segment], matched_none[segment], used, required);
+        if (results[segment] != BEATS || right == 0 || right + matched_both[segment] != BEATS) begin
+            fail($sformatf("%s computed with SCALE_BIAS %s, required %0d (scale %0d + %0d)",
+                           segment_name(segment), used, required, segment_scale[segment], required));
+        end
+    endtask
+
     task automatic run_round(input int round);
         int          a;
         int          b;
@@ -550,36 +622,71 @@ module scale_bias_edge_tb;
 
         // Bias of each segment
         for (int segment = a; segment <= c; segment++) begin
-            int    required;
-            int    other;
-            int    right;
-            int    wrong;
-            string used;
-
-            required = required_bias(segment);
-            other    = (required == OLD_BIAS) ? NEW_BIAS : OLD_BIAS;
-            right    = (required == OLD_BIAS) ? matched_old[segment] : matched_new[segment];
-            wrong    = (required == OLD_BIAS) ? matched_new[segment] : matched_old[segment];
-            if (right != 0 && right + matched_both[segment] == BEATS) begin
-                used = $sformatf("%0d", required);
-            end else if (wrong != 0 && wrong + matched_both[segment] == BEATS) begin
-                used = $sformatf("%0d", other);
-            end else begin
-                used = "of neither model";
-            end
-            $display("scale_bias_edge_tb: %s scale %0d: %0d beats, bias %0d matched %0d, bias %0d matched %0d, both %0d, neither %0d: used bias %s, required %0d",
-                     segment_name(segment), segment_scale[segment], results[segment],
-                     OLD_BIAS, matched_old[segment], NEW_BIAS, matched_new[segment],
-                     matched_both[segment], matched_none[segment], used, required);
-            if (results[segment] != BEATS || right == 0 || right + matched_both[segment] != BEATS) begin
-                fail($sformatf("%s computed with SCALE_BIAS %s, required %0d (scale %0d + %0d)",
-                               segment_name(segment), used, required, segment_scale[segment], required));
-            end
+            check_bias(segment);
         end
 
         // Old configuration back for the next round
         ahb_access(1'b1, ADDRESS_CONTROL, CONTROL_OLD, unused);
         wait_configuration($sformatf("round %0d, old CONTROL", round + 1));
+    endtask
+
+    // D arrives while ENABLE is 0 and may not start before the write that
+    // sets ENABLE with a new SCALE_BIAS
+    task automatic run_enable_round();
+        int          d;
+        int          idle_requests;
+        int          idle_activations;
+        logic [31:0] unused;
+        realtime     idle_done;
+        realtime     write_done;
+        realtime     taken;
+
+        d = SEGMENT_D;
+
+        ahb_access(1'b1, ADDRESS_CONTROL, CONTROL_IDLE, unused);
+        wait_configuration("round 3, CONTROL with ENABLE 0");
+
+        // D into the buffers, no request
+        idle_requests = request_cycles;
+        send_base(d);
+        send_activations(d);
+        repeat (IDLE_CYCLES) @(posedge clk);
+        idle_requests    = request_cycles - idle_requests;
+        idle_activations = activations_taken[d];
+        idle_done        = $realtime;
+
+        ahb_access(1'b1, ADDRESS_CONTROL, CONTROL_ENABLE, unused);
+        write_done = access_done;
+        wait_configuration("round 3, CONTROL with ENABLE 1");
+        taken = access_done;
+
+        fork
+            wait (results[d] == BEATS);
+            begin
+                repeat (ROUND_LIMIT) @(posedge clk);
+                fail($sformatf("round 3: watchdog, results %0d", results[d]));
+            end
+        join_any
+        disable fork;
+
+        // Scenario order
+        $display("scale_bias_edge_tb: round 3, ENABLE 0 for %0d cycles: R (CONTROL %h written) at %0.3f ns; in clk cycles, %s descriptor in %s, %0d of 64 activations in by R-%0.1f, %0d request cycles with ENABLE 0, taken by %s, %s first request %s, last result %s",
+                 IDLE_CYCLES, CONTROL_ENABLE, write_done, segment_name(d),
+                 after_r(descriptor_taken[d], write_done), idle_activations, (write_done - idle_done) / clock_period,
+                 idle_requests, after_r(taken, write_done), segment_name(d),
+                 after_r(first_request[d], write_done), after_r(last_result[d], write_done));
+        if (!(descriptor_taken[d] >= 0.0 && descriptor_taken[d] < idle_done)) begin
+            fail($sformatf("round 3: %s descriptor not accepted while ENABLE was 0", segment_name(d)));
+        end
+        if (idle_requests != 0) begin
+            fail($sformatf("round 3: wt_req_valid high for %0d cycles while ENABLE was 0", idle_requests));
+        end
+        if (!(first_request[d] > write_done)) begin
+            fail($sformatf("round 3: %s first request not raised after the write that sets ENABLE",
+                           segment_name(d)));
+        end
+
+        check_bias(d);
     endtask
 
     // ==================================================================
@@ -604,6 +711,7 @@ module scale_bias_edge_tb;
         for (int round = 0; round < ROUNDS; round++) begin
             run_round(round);
         end
+        run_enable_round();
 
         if (tag_errors != 0) begin
             fail($sformatf("%0d result beats with a wrong column or token", tag_errors));
@@ -612,7 +720,7 @@ module scale_bias_edge_tb;
             $display("scale_bias_edge_tb: FAIL  %0d failures", failures);
             $fatal(1, "scale_bias_edge_tb failed");
         end
-        $display("scale_bias_edge_tb: PASS  %0d rounds, B on the bias of its first request", ROUNDS);
+        $display("scale_bias_edge_tb: PASS  %0d rounds, B and D on the bias of their first request", ROUNDS + 1);
         $finish;
     end
 
