@@ -63,7 +63,6 @@ VIEWS_LIBERTY_MODE = func_1300
 include tools/synthesis.mk
 include tools/simulation.mk
 include tools/equivalence.mk
-include tools/rtl_equivalence.mk
 include tools/layout.mk
 include tools/checks.mk
 include tools/flow_power.mk
@@ -87,8 +86,10 @@ SIGNOFF_CONFIG_1200 = signoff/padauk_lora.toml
 # ----------------------------------------------------------------------
 
 .PHONY: model-tests
+# The tests of the RTL proof against release 1.4 run at that release's
+# commit, with the proof
 model-tests:
-	python3 -m pytest -q tests
+	python3 -m pytest -q tests --ignore=tests/test_unit_ports.py
 
 FLOORPLAN_DEF    ?= build/place/padauk_lora.place.def
 FLOORPLAN_CHAINS ?= build/place/scan_chains.txt
@@ -124,7 +125,7 @@ signoff-ci:
 SIGNOFF_FULL_CORES ?= 6
 SIGNOFF_FLAGS      ?=
 OWN_CHECKS         := floorplan-check scan-shift reset-check utilization slvt-share lef-compare \
-                      gate-enables clock-spacing rtl-equiv \
+                      gate-enables clock-spacing \
                       $(GRADES:%=stage-slack-%) $(GRADES:%=engine-window-%) $(GRADES:%=power-breakdown-%)
 
 # The flow's power reports after the tree and on the routed block each
@@ -218,12 +219,14 @@ early-synth: $(SYNTH_NETLIST)
 # ----------------------------------------------------------------------
 
 # The command's checks that need only the sources, on each grade's
-# configuration
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+# configuration. The RTL is the same at both grades, so coverage and
+# mutants run on the 1.3 GHz configuration alone.
+SIGNOFF_CI_CHECKS_1300 ?= lock,design,bench,coverage,mutants
+SIGNOFF_CI_CHECKS_1200 ?= lock,design,bench
 
 .PHONY: $(GRADES:%=signoff-ci-%)
 $(GRADES:%=signoff-ci-%): signoff-ci-%:
-	$(MAKE) --no-print-directory signoff-ci SIGNOFF_CONFIG=$(SIGNOFF_CONFIG_$*) SIGNOFF_CHECKS=$(SIGNOFF_CI_CHECKS)
+	$(MAKE) --no-print-directory signoff-ci SIGNOFF_CONFIG=$(SIGNOFF_CONFIG_$*) SIGNOFF_CHECKS=$(SIGNOFF_CI_CHECKS_$*)
 
 # Each stage is its own make call, so that later stages see the files of
 # earlier ones. The flow runs through global placement with the 1.3 GHz
