@@ -34,9 +34,7 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -off
 # it is four times as dense as the M9 pins, which stay where the top
 # level joins them. Denser M5 straps took the drop lower still, but they
 # moved the placement, and the base_valid cone then missed the hold goal.
-# At an offset of 2.7 um the last M8 strap ran past the core and drew
-# the M9 pins 0.8 um longer.
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.100 -pitch 5.4  -offset 1.5
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.100 -pitch 5.4  -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 5.4
 
 add_pdn_connect -grid core -layers {M1 M2}
