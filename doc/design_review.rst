@@ -24,7 +24,8 @@ cells and margins, and DR-32 to DR-37 those found in the plan of release
 DR-38 to DR-45 are the findings in the plan of release 1.4, the layout of
 release 1.3's function at 1.3 GHz on the same outline, and DR-46 onward
 those in the plan of release 1.5, the power recovery on release 1.4's
-function. A case is serious
+function. DR-55 to DR-57 were found in a review of release 1.5 and are
+mended in release 1.6. A case is serious
 where it gives a wrong result, a stall or a missed target, and lesser
 otherwise. A row is closed when the test or run named in it has passed on
 the design as it stands, and the status names that run.
@@ -614,3 +615,41 @@ The findings are listed in the following table.
      - load duties of the gated groups (run 35), ``crossings`` in
        sign-off (run 43)
      - closed, run 43
+   * - DR-55
+     - With a segment ahead of it in the columns, a segment's first tile
+       request is raised up to a whole segment before the segment enters
+       the columns, where the scheduler took SCALE_BIAS. A CONTROL write
+       in between gave the new bias to a segment admitted under the old
+       one, so a drain that writes ENABLE 0 with a new SCALE_BIAS scaled
+       that segment's results by the wrong power of two.
+     - serious
+     - The scheduler stores SCALE_BIAS with the descriptor queue entry at
+       the edge that raises the entry's first tile request, where ENABLE
+       is taken, and adds the stored value at the segment's start
+       (interface, section 5.2). Nothing else of a segment's
+       configuration is read later.
+     - unit bench ``scale_bias_edge_tb``, which fails on release 1.5's RTL
+       (both rounds of the second segment on the new bias) and passes at
+       four and two columns, in ``make unit`` and CI (run 50)
+     - closed, run 50
+   * - DR-56
+     - The block was held only to the chip's 2% of static IR drop, while
+       the specification gives it a design share of 1% per rail, and it
+       measured 1.50% at 1.3 GHz. A top level planned on the stated share
+       would break the chip's limit.
+     - serious
+     - Both grades' limits hold the block to 1%, and the locked
+       ``tb/pending`` lists the miss at each grade. M8 straps every 5.4 um
+       lower the drop. M5 straps every 2.7 um would take it below the
+       share but moved the ``base_valid`` cone out of its hold window
+       (specification, section 9.6).
+     - sign-off ``ir`` at both grades (run 50: 1.29% and 1.19%)
+     - open
+   * - DR-57
+     - Continuous integration ran the sign-off bench without coverage and
+       mutants from release 1.4 on, so four RTL changes landed without
+       either check.
+     - lesser
+     - ``make ci`` runs coverage and mutants on the 1.3 GHz configuration.
+     - CI at the release commit (run 50)
+     - closed, run 50

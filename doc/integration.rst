@@ -194,6 +194,18 @@ register gates and the SRAM gates sit in the tree, and the views give it
 (section 5.2). The engine clock window of each grade is given in section
 5.4.
 
+2.5 Release 1.6
+---------------
+
+Release 1.6 takes SCALE_BIAS at a segment's first tile request, as
+interface section 5.2 states, and has a denser M8 mesh. It is laid out
+anew on the same outline and signal pins, so the top level takes every
+view again. Its LEF differs from release 1.5's in one place: the 14
+``VDD`` stripes on M9 run to y 154.16 um in place of 153.37 um (section
+6.1), which ``make lef-compare`` reports as its one difference. Release
+1.6 is not signed off, because the block misses its IR share (section
+6.2).
+
 3 Pins
 ======
 
@@ -383,7 +395,8 @@ those figures in place of run 20's.
 Release 1.5's tree holds 84 register gates and the seven SRAM gates, and
 its views (run 46) give an insertion delay of 283.2 ps at SS and
 178.4 ps at FF to the latest register, which a top level that takes
-release 1.5 uses.
+release 1.5 uses. Release 1.6's views (run 50) give 305.2 ps at SS and
+197.8 ps at FF.
 
 5.3 Flat timing of the instances
 --------------------------------
@@ -465,11 +478,14 @@ Grade    Release  Window at SS           Window at FF           Sign-off run
 1.2 GHz  1.4      -23.3 to +33.4 ps      -14.5 to +20.8 ps      33
 1.3 GHz  1.5      -23.2 to +15.7 ps      -14.2 to +9.6 ps       46
 1.2 GHz  1.5      -23.2 to +38.8 ps      -14.2 to +23.6 ps      46
+1.3 GHz  1.6      -19.7 to +11.0 ps      -12.7 to +7.1 ps       50
+1.2 GHz  1.6      -19.7 to +34.1 ps      -12.7 to +21.9 ps      50
 =======  =======  =====================  =====================  ==============
 
 At 1.3 GHz the late side is ``base_valid``'s setup slack at SS, and at
 both grades the early side is base input hold at FF divided by 0.610. A
-top level that takes release 1.5 must use the window of its grade.
+top level that takes release 1.5 or 1.6 must use the window of its
+grade.
 
 6 Power
 =======
@@ -478,9 +494,11 @@ top level that takes release 1.5 must use the window of its grade.
 ---------------
 
 ``VDD`` and ``VSS`` are each 14 vertical M9 stripes, 1.6 um wide on a
-21.6 um pitch and running from y 2.15 to 153.37 um. The ``VDD`` stripes
-are centred at x = 12.92 + 21.6k um and the ``VSS`` stripes at
-x = 9.72 + 21.6k um (k = 0 to 13). The top level must connect to every
+21.6 um pitch and running from y 2.15 um. The ``VDD`` stripes are
+centred at x = 12.92 + 21.6k um and the ``VSS`` stripes at
+x = 9.72 + 21.6k um (k = 0 to 13). In release 1.6 the ``VDD`` stripes end
+at y 154.16 um and the ``VSS`` stripes at 153.37 um, and in earlier
+releases both end at 153.37 um. The top level must connect to every
 stripe. The block's mesh takes M8 and M9 inside the outline, and nothing of
 the top level may cross the block. Release 1.4's supply pins are release
 1.3's (section 2.3).
@@ -491,23 +509,28 @@ the top level may cross the block. Release 1.4's supply pins are release
 Static IR drop is limited to 2% on each rail, 14 mV at the 0.7 V nominal
 supply. The limit covers the whole path from the chip's supply to the cell
 rails, and the drops of the top-level grid and the block add, so the two
-levels share it. The block's drop is measured from its M9 pins at the
-power of the workload run of each grade, with the specification's macro
-powers added to the power that each macro's view gives (4.34, 2.17 and
-0.87 mW at 1.3 GHz, 4.0, 2.0 and 0.8 mW at 1.2 GHz), so it errs high. The
-top level must hold its own drop to each instance's M9 pins within the
-share below, at the current of section 6.3.
+levels share it. The block's share is 1% per rail, measured from its M9
+pins at the power of the workload run of each grade, with the
+specification's macro powers added to the power that each macro's view
+gives (4.34, 2.17 and 0.87 mW at 1.3 GHz, 4.0, 2.0 and 0.8 mW at
+1.2 GHz), so it errs high. The top level's share is the other 1%: it
+must hold its own drop to each instance's M9 pins within 1% at the
+current of section 6.3.
 
-=======  ======================================  ======================
-Grade    Block's drop, worst rail                Left to the top level
-=======  ======================================  ======================
-1.3 GHz  1.50% (10.5 mV, release 1.5, run 46)    0.50%
-1.2 GHz  1.38% (9.7 mV, release 1.5, run 46)     0.62%
-=======  ======================================  ======================
+The block's measured drops are listed below.
 
-A top level that builds the 1.3 GHz part must meet the 1.3 GHz share.
-Release 1.4 gave 1.37% and 1.27% (run 33). The shares of 0.43% and 0.49%
-given for releases 1.2 and 1.3 at 1.2 GHz no longer apply.
+=======  =======  ===============================  ===============
+Grade    Release  Block's drop, VDD and VSS        Block's share
+=======  =======  ===============================  ===============
+1.3 GHz  1.6      1.16% and 1.29% (run 50)         1%, missed
+1.2 GHz  1.6      1.08% and 1.19% (run 50)         1%, missed
+=======  =======  ===============================  ===============
+
+Release 1.6 misses the block's share by up to 0.29 points, so a top
+level built to its own 1% would exceed the chip's 2% by as much with
+this release. Release 1.5 measured 1.50% and 1.38% (worst rail, run 46)
+against a limit of 2% for the block alone, and the shares given for
+earlier releases no longer apply.
 
 6.3 Supply current
 ------------------
@@ -533,9 +556,12 @@ Grade    Release  Power at    Leakage at   Current on each rail
 1.3 GHz  1.5      80.69 mW    0.922 mW     115 mA (3.7 A for 32)
 1.2 GHz  1.4      89.60 mW    0.919 mW     128 mA
 1.2 GHz  1.5      74.48 mW    0.922 mW     106 mA (3.4 A for 32)
+1.3 GHz  1.6      82.75 mW    0.924 mW     118 mA (3.8 A for 32)
+1.2 GHz  1.6      76.37 mW    0.924 mW     109 mA (3.5 A for 32)
 =======  =======  ==========  ===========  ======================
 
-Release 1.4's figures are run 33's and release 1.5's run 46's. The
+Release 1.4's figures are run 33's, release 1.5's run 46's and release
+1.6's run 50's. The
 power by class is given in section 10.7 of the specification. The SRAM
 clock gates take 13.4 mW at 1.3 GHz, partial control's register gates
 2.5 mW, and the tree and hold buffers add back 0.1 mW. The layout holds

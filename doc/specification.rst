@@ -601,30 +601,45 @@ intermediate broadcast are the main wires across the macros.
 --------------------------
 
 The grid has rails on M1 and M2, straps on M5 and M6 every 5.4 um, straps
-on M7 every 10.8 um and meshes on M8 and M9 every 21.6 um. The block's
-supply pins (``VDD`` and ``VSS``) are on M9. At twice those strap pitches
-the single V5 cuts between M5 and M6 and the M6 and M7 runs between feed
-points took most of the drop, which reached 3.8%.
+on M7 every 10.8 um, a mesh on M8 every 5.4 um and the block's supply
+pins (``VDD`` and ``VSS``) on M9 every 21.6 um. M8 carries no signal, so
+its density costs no routing. At twice the M5 and M6 pitches the single
+V5 cuts between M5 and M6 and the M6 and M7 runs between feed points took
+most of the drop, which reached 3.8%.
 
 Static IR drop is limited to 2% on each rail, 14 mV at the 0.7 V nominal
-supply. That limit covers the whole path from the chip's supply to the cell
-rails, and the drops of the top-level grid and the block add. The block's
-grid was designed to take at most half of it, 1% per rail measured from its
-M9 pins. Run 14 measured 1.18% on ``VDD`` and 1.11% on ``VSS``, so the top
-level is left 0.82% on ``VDD`` (5.7 mV) and 0.89% on ``VSS`` (6.2 mV), as
-the integration notes give it.
+supply. That limit covers the whole path from the chip's supply to the
+cell rails, and the drops of the top-level grid and the block add. The
+block's share is 1% per rail (7 mV), measured from its M9 pins at the
+workload's power of each grade, and the top level's share is the other
+1%, from the chip's supply to each instance's M9 pins. Both grades'
+sign-off limits hold the block to its share.
+
+The measured drops are listed below.
+
+=======  =======  ===============================  ===============
+Grade    Release  Block's drop, VDD and VSS        Block's share
+=======  =======  ===============================  ===============
+1.3 GHz  1.6      1.16% and 1.29% (run 50)         1%, missed
+1.2 GHz  1.6      1.08% and 1.19% (run 50)         1%, missed
+1.3 GHz  1.5      1.50% and 1.38% (run 46)         2% then
+=======  =======  ===============================  ===============
+
+The worst point lies in the top cell row at x = 193.6 um, left of a
+weight bank, above the last M6 strap (y = 149.84 um). M5 straps every
+2.7 um take the drop to about half, because the M2 rails and via stacks
+between M5 straps carry most of what is left, but they change the
+routing capacity that placement reads, and both such layouts moved the
+``base_valid`` cone out of its hold window (run 49).
 
 The analysis adds the macro powers of section 8 to the power that each
 macro's Liberty view gives, about 3.3 mW, so the macros draw 7.6, 5.4 and
-4.2 mW in it (run 06). The seven macros then draw about 45 mW, or 65 mA on
-each rail at 0.7 V, and the block's drop errs high. No run has measured the
-drop without the added powers. The standard-cell current comes from the
-activity of the workload run.
-
-The 1.3 GHz sign-off adds the 1.3 GHz macro powers of section 8 and runs
-the workload at the 1.3 GHz period. The limit of 2% and the block's design
-share of 1% are the same at both grades. Release 1.4's drops are
-1.37% (9.6 mV, worst rail) at 1.3 GHz and 1.27% (8.9 mV, worst rail) at 1.2 GHz.
+4.2 mW in it at 1.2 GHz (run 06). The seven macros then draw about 45 mW,
+or 65 mA on each rail at 0.7 V, and the block's drop errs high. No run
+has measured the drop without the added powers. The standard-cell current
+comes from the activity of the workload run. The 1.3 GHz sign-off adds
+the 1.3 GHz macro powers of section 8 and runs the workload at the
+1.3 GHz period.
 
 9.7 Spare cells
 ---------------
@@ -1303,10 +1318,14 @@ Release  Commit             Layout
                             outline and pins, signed off at 1.3 and 1.2 GHz
                             (section 14.2), routed DEF MD5 ``9621d43501f86512b57385734854fd11``
                             (run 34)
-1.5      ``2a5e69c``        1.4's function laid out again for lower power on
+1.5      ``e9e8618``        1.4's function laid out again for lower power on
                             1.4's outline and pins, signed off at 1.3 and
                             1.2 GHz (section 14.3), routed DEF MD5
-                            ``45f964f619be6d8ca7b3b266f00de5c2`` (runs 44 and 46)
+                            ``45f964f619be6d8ca7b3b266f00de5c2`` (runs 46 and 48)
+1.6      ``4ad7721``        1.5 with SCALE_BIAS taken at the first tile request
+                            and a denser M8 mesh, not signed off (section
+                            14.4), routed DEF MD5
+                            ``f3675985d168a5ad9073cdc5865b10dc`` (run 50)
 =======  =================  ======================================================
 
 Release 1.1 kept 1.0's RTL, scripts and settings and applied its RTL and
@@ -1633,7 +1652,7 @@ in run 34 on the same routed DEF.
 Release 1.5 is a new layout of release 1.4's function that draws less
 power at both grades. The function, the register map (REVISION 0x01), the
 latency of 13 cycles, each port's cycle behaviour and the throughput of
-2,057 cycles per token are release 1.4's. ``make rtl-equiv`` proves the
+2,057 cycles per token are release 1.4's. ``make rtl-equiv``, at that release's commit, proves the
 RTL equal to release 1.4's, with each clock gate taken as the load enable
 of its registers: partial control alone at four and two columns, and the
 top with partial control as a black box compared at its pins (run 47,
@@ -1671,3 +1690,31 @@ and hold +12.1 ps at FF. The release run of commit ``e9e8618`` (run 48)
 rebuilt the same layout, gave the same figures and passed every project
 check, the proof of the RTL by units among them. The other targets of
 both grades are those of release 1.4 (section 14.2).
+
+14.4 Release 1.6
+----------------
+
+Release 1.6 mends release 1.5 in two places and is laid out anew on the
+same outline and signal pins. The segment scheduler stores SCALE_BIAS
+with each descriptor queue entry at the edge that raises the entry's
+first tile request, where ENABLE is taken, and adds the stored value to
+the descriptor's scale when the segment enters the columns (interface,
+section 5.2). Release 1.5 added the value in use at that later edge,
+which with a segment ahead in the columns comes up to a whole segment
+after the request. The unit bench ``scale_bias_edge_tb`` fails on release
+1.5's RTL and passes at four and two columns. Nothing else of a segment's
+configuration is read after that edge. The throughput (2,057 cycles per
+token) and latency (13 cycles) are unchanged.
+
+The M8 mesh is four times as dense (section 9.6), and both grades' limits
+hold the block's IR drop to its share of 1% per rail. The layout misses
+that share (1.29% at 1.3 GHz, 1.19% at 1.2 GHz), so sign-off
+(run 50) gives ``SIGNOFF OPEN`` at both grades with the two IR rows of
+``tb/pending`` open, and release 1.6 is not signed off. The ``VDD``
+stripes on M9 run 0.79 um further north than release 1.5's, so the LEF
+comparison fails on them alone. The other figures are setup +11.0 ps and +34.1 ps at SS, hold +12.2 ps at FF, and power 82.75 mW at 1.3 GHz and 76.37 mW at 1.2 GHz with leakage 0.924 mW, within the goals (run 50).
+
+Because the function changed, the RTL is no longer proved against
+release 1.4. That proof applies to release 1.5 and runs at its commit
+(``e9e8618``).
+
