@@ -514,9 +514,11 @@ Record                                Decision
 ``46_release.rst``                    release 1.5, power and leakage goals met
 ``47_rtl_proof_units.rst``            RTL proof by units passes, faults found
 ``48_release.rst``                    release 1.5, every project check passed
+``49_power_grid_share.rst``           grids against the 1% IR share, cone hold
+``50_signoff.rst``                    release 1.6 at both grades, IR share missed
 ====================================  ==========================================
 
 ``signoff.csv`` is written by the sign-off command with ``--record`` (run
-33 for ``padauk_lora_1300`` and ``padauk_lora``) and holds the figures
+50 for ``padauk_lora_1300`` and ``padauk_lora``) and holds the figures
 that later whole runs are compared with. The rows of releases 1.1 and
 1.3's ECO configurations stand at their commits.
