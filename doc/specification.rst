@@ -634,7 +634,6 @@ Grade    Release  Block's drop, VDD and VSS        Block's share
 =======  =======  ===============================  ===============
 1.3 GHz  1.6      0.73% and 0.88% (run 52)         1%, met
 1.2 GHz  1.6      0.67% and 0.82% (run 52)         1%, met
-1.3 GHz  1.5      1.50% and 1.38% (run 46)         2% then
 =======  =======  ===============================  ===============
 
 With M5 every 5.4 um the worst point lay in the top cell row at
